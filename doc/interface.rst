@@ -1,0 +1,299 @@
+Houting-DDC interface
+=====================
+
+Houting-DDC takes two real 12-bit ADC samples on every rising edge of ``clk``
+(102.4 MHz, so 204.8 Msps) and returns four complex channels of 16-bit I and Q
+at 10.24 Msps each, merged onto one 32-bit output stream. Configuration arrives
+as packets on a second 32-bit stream from the MAC. There is no register bus.
+
+This document gives what you see at the ports of ``ddc_top`` and of the
+partition ``ddc_tuner``, the register map, the packet format and the outcome
+wherever two requests meet on one address or resource. The arithmetic of each
+channel is in the plan (section "Data path arithmetic").
+
+All ports are synchronous to the rising edge of ``clk`` except ``rst_n``.
+
+Top ports
+---------
+
+=================  ===  ======  =====================================================
+Port               Dir  Width   Meaning
+=================  ===  ======  =====================================================
+``clk``            in   1       word clock, 102.4 MHz (9.765625 ns)
+``rst_n``          in   1       reset, asserted low, asynchronous assertion
+``adc_data``       in   24      sample pair: ``[11:0]`` first sample, ``[23:12]``
+                                second sample, two's complement
+``adc_valid``      in   1       the pair is valid
+``out_data``       out  32      I in ``[31:16]``, Q in ``[15:0]``, two's complement
+``out_chan``       out  2       channel of ``out_data``
+``out_valid``      out  1       output word valid
+``out_ready``      in   1       demodulator takes the word
+``cfg_data``       in   32      configuration word
+``cfg_valid``      in   1       configuration word valid
+``cfg_ready``      out  1       decoder takes the word
+``scan_en``        in   1       scan shift enable
+``test_mode``      in   1       test mode: resets bypass their synchronizers
+``scan_in``        in   8       scan chain inputs
+``scan_out``       out  8       scan chain outputs
+=================  ===  ======  =====================================================
+
+In functional mode ``scan_en`` and ``test_mode`` must be held at 0.
+
+Sample input
+~~~~~~~~~~~~
+
+The pair at ``adc_data`` is sampled at every rising edge of ``clk``. The first
+sample (``[11:0]``) is earlier in time than the second. A pair with
+``adc_valid`` low enters the channels as a pair of zeros and does not advance
+the NCO phase. Otherwise the channels run on every clock, so their decimation
+phase and output timing never depend on ``adc_valid``. This keeps the time base
+of every channel fixed to the word clock.
+
+Pairs are numbered from reset. Edge 0 is the first rising edge of ``clk`` at
+which ``rst_n`` is sampled high. The pair at the pins at edge n is pair n.
+Pairs 0 and 1 are not taken (the logic is still in reset) and count as zero
+pairs. A sample at the pins at edge n is in every tuner's input register after
+edge n + 2, in all four channels alike (limit 4 cycles).
+
+Output stream
+~~~~~~~~~~~~~
+
+A word is transferred at each rising edge at which ``out_valid`` and
+``out_ready`` are both high. While ``out_valid`` is high and the word is not
+taken, ``out_data`` and ``out_chan`` hold. ``out_valid`` may rise whether or not
+``out_ready`` is high, and ``out_ready`` may change in any cycle.
+
+Each channel's words appear in the order of its samples. Between channels the
+framer serves the non-empty channel FIFOs in turn (round robin, from channel 0
+after reset, continuing after the channel last served). A receiver must sort
+the words by ``out_chan`` and must not depend on the interleaving.
+
+The word ``{16'h8000, 16'h8000}`` (I and Q both at -32768) is a loss marker.
+The requantizer saturates symmetrically to plus or minus 32767, so no sample
+carries this value.
+
+Configuration stream
+~~~~~~~~~~~~~~~~~~~~
+
+A word is transferred at each rising edge at which ``cfg_valid`` and
+``cfg_ready`` are both high. ``cfg_ready`` comes straight from a register. It is
+low during reset and rises within 4 cycles after the logic leaves reset. It
+falls while the decoder cannot forward a data word, for example while a
+tuner's write queue is full.
+
+Loss and ordering
+~~~~~~~~~~~~~~~~~
+
+Each channel FIFO holds 256 words. Four channels fill 40% of the output link,
+so the FIFOs drain after a stall of the demodulator. A sample slot is the set
+of samples of the enabled channels that leave the tuners in one cycle (one slot
+every 10 cycles). A slot is dropped in every enabled channel when any enabled
+channel's FIFO lacks room for the words that the slot would write into it. A
+channel with a marker pending needs room for two words, others for one. After
+a drop every enabled channel has a marker pending. A slot that is not dropped
+writes, to each enabled channel, first its marker if one is pending and then
+its sample. Disabled channels take no part in the decision. The channels
+therefore always keep equal sample counts, and each gap shows as exactly one
+marker in every enabled channel.
+
+Reset
+-----
+
+``rst_n`` asserts asynchronously and clears every register at once. The top
+releases its logic through a two-stage synchronizer, so the top leaves reset
+after edge 1 (edge 0 as defined under "Sample input"). Each tuner re-times the
+released reset once at its pin and leaves reset after edge 2, all four in the
+same cycle. In ``test_mode`` the pin drives every reset directly.
+
+The minimum reset pulse is 2 clock periods low. That covers the synchronizer's
+two stages, which are the only registers that a reset clears on a clock edge.
+
+During reset ``out_valid`` and ``cfg_ready`` are low, so no port takes a
+transfer while the logic behind it is in reset.
+
+A reset has these effects:
+
+* Every register returns to the reset value in the tables below.
+* The channel FIFOs are emptied and their words are lost.
+* The content of every tap SRAM becomes undefined, even for sets that no write
+  was touching. A reset asserts asynchronously, so it can move the SRAM's
+  address and control inputs inside their hold window. Load every tap set
+  again before you select it.
+* The configuration decoder searches for a sync word again. A packet that the
+  reset cut is lost and must be sent again whole.
+
+Configuration packets
+---------------------
+
+A packet consists of two header words followed by its data words:
+
+====  ==========================================================
+Word  Content
+====  ==========================================================
+0     sync word ``32'hA5C3_5A3C``
+1     command word
+2..   data words, ``count`` of them
+====  ==========================================================
+
+Command word:
+
+=========  =======  ==========================================================
+Bits       Field    Meaning
+=========  =======  ==========================================================
+[31:29]    target   0 to 3: tuner k, 4: all four tuners, 5: top, 6 and 7: reserved
+[28:18]    address  address of the first data word
+[17:8]     count    number of data words, 1 to 1023
+[7:0]      crc      CRC-8 of bits [31:8]
+=========  =======  ==========================================================
+
+The CRC uses the polynomial x^8 + x^2 + x + 1, an initial value of 0, no
+reflection and no final XOR, over bits 31 down to 8 in that order. For example,
+a write of 16 words to tuner 1 at address 0x020 has the command word
+``32'h2080_1085``, and a write of 5 words to all tuners at 0x400 has
+``32'h9000_05B2``.
+
+Data word i of a packet goes to address ``(address + i) mod 2048`` of the
+target. A word whose address has no register is taken and dropped.
+
+The decoder searches for the sync word, discarding every other word. The word
+after the sync word is taken as the command word. A command word with a wrong
+CRC, a reserved target or a count of 0 is rejected, and the search starts again
+with the next word. A command word that equals the sync word is taken as a new
+sync word. Because a reset also restarts the search, data words of a cut
+packet are never taken as a header unless one of them is the sync word followed
+by a word with a correct CRC.
+
+A write to all four tuners is offered to each tuner separately. The decoder
+takes the next word from the link once all four tuners have taken the current
+one. The tuners may take it in different cycles.
+
+Top registers
+-------------
+
+Top registers are written with target 5. Channel k uses addresses
+``4k`` to ``4k + 3``.
+
+=========  ======  ===========  =====  =================================================
+Address    Name    Bits         Reset  Meaning
+=========  ======  ===========  =====  =================================================
+4k + 0     target  [15:0]       34816  AGC target: log2 of I^2 + Q^2 after the gain, at
+                                       the 20-bit scale, in units of 1/1024
+4k + 1     step    [3:0]        4      AGC step: the loop adds the error times 2^-(step+1)
+4k + 2     gain    [16], [15:0] 0, 0   bit 16 selects the fixed gain in bits 15:0 (two's
+                                       complement, log2 amplitude in units of 1/1024)
+4k + 3     --                          none
+=========  ======  ===========  =====  =================================================
+
+The reset target (34816, that is 34 x 1024) puts the RMS magnitude of a steady
+channel's output, the square root of I^2 + Q^2, at 8192, which is 12 dB below
+full scale.
+
+Tuner registers
+---------------
+
+Tuner registers are written with targets 0 to 4. Addresses 0x000 to 0x3FF are
+the tap SRAM (see the plan, section "Channel FIR").
+
+=========  ===========  ========  =====  ==================================================
+Address    Name         Bits      Reset  Meaning
+=========  ===========  ========  =====  ==================================================
+0x000 up   taps         [31:0]    --     tap word: even tap in [15:0], odd tap in [31:16]
+0x400      frequency    [31:0]    0      NCO frequency word, in units of 204.8 MHz / 2^32
+0x401      phase        [15:0]    0      NCO phase offset, in units of 2 pi / 2^16
+0x402      tap set      [4:0]     0      tap set used by the channel FIR
+0x403      averaging    [3:0]     4      power estimator time constant k (weight 2^-k)
+0x404      enable       [0]       0      channel enable
+=========  ===========  ========  =====  ==================================================
+
+Unused bits of a register are ignored. Words at 0x405 to 0x7FF are taken and
+dropped.
+
+The frequency word tunes the channel centre to ``frequency x 204.8 MHz / 2^32``.
+The NCO multiplies by exp(-j theta), so a tone at that frequency comes out at
+0 Hz.
+
+Channel enable
+~~~~~~~~~~~~~~
+
+The data path of every tuner runs from reset whether its channel is enabled or
+not, so the four channels keep a common sample timing. The enable takes effect
+at the next output boundary after the write reaches the tuner and only gates
+``iq_valid`` and ``pwr_valid``. A disabled channel writes nothing into its FIFO,
+does not update its AGC loop and takes no part in the loss decision.
+
+Outcomes where requests meet
+----------------------------
+
+=============================================  ==============================================
+Case                                           Outcome
+=============================================  ==============================================
+Tap write and FIR read of the same SRAM word   They never share a cycle. Writes use only the
+                                               SRAM cycles that the FIR leaves free.
+Tap write into the active set                  It takes effect from the next FIR read of that
+                                               word. The output in progress may use the old
+                                               or the new tap (the order is free).
+Tap set write against an output boundary       The set is sampled once at each boundary, so
+                                               every output uses exactly one set. A write in
+                                               the boundary cycle itself may apply to that
+                                               output or the next (the order is free).
+Two tap set writes within one output period    The output uses whichever was in the register
+                                               at its boundary. No output mixes sets.
+Broadcast against a stalled tuner              Each tuner takes the word exactly once. The
+                                               link stalls until the last tuner takes it.
+Tuner write queue full                         ``reg_ready`` is low, the hub holds the word,
+                                               and ``cfg_ready`` falls. No word is lost.
+Register write and tap write in one packet     They apply in packet order.
+A FIFO full at a sample slot                   The slot is dropped in every enabled channel,
+                                               then one marker per channel (see "Loss and
+                                               ordering").
+Reset in mid-packet                            The rest of the packet is discarded as the
+                                               decoder searches for the next sync word.
+Header with a bit flipped                      The command word fails the CRC (every single
+                                               bit error is caught), or the sync word does
+                                               not match. The packet's data is discarded.
+Output word while ``out_ready`` is low         The word holds until it is taken, once.
+=============================================  ==============================================
+
+Tuner ports
+-----------
+
+Every tuner port is registered inside the partition next to its pin. On the
+top side each tuner port faces a register in the hub.
+
+=================  ===  =====  ==================================================
+Port               Dir  Width  Meaning
+=================  ===  =====  ==================================================
+``clk``            in   1      clock
+``rst_n``          in   1      reset released by the top, re-timed at the pin
+``smp_data``       in   24     sample pair, as ``adc_data``
+``smp_valid``      in   1      pair valid, as ``adc_valid``
+``iq_i``           out  20     channel sample I
+``iq_q``           out  20     channel sample Q
+``iq_valid``       out  1      channel sample valid, one cycle in every 10
+``pwr_data``       out  16     power estimate, log2 format
+``pwr_valid``      out  1      power estimate valid
+``reg_valid``      in   1      configuration word
+``reg_addr``       in   11     configuration address
+``reg_wdata``      in   32     configuration data
+``reg_ready``      out  1      the tuner can take more words
+``scan_en``        in   1      scan shift enable
+``test_mode``      in   1      test mode
+``scan_in``        in   2      scan chain inputs
+``scan_out``       out  2      scan chain outputs
+=================  ===  =====  ==================================================
+
+``iq_valid`` is high for one cycle in every 10 once the channel is enabled.
+``pwr_valid`` for the same sample follows ``iq_valid`` by exactly 4 cycles,
+the limit, so the AGC loop's gain from sample n reaches sample n + 1.
+
+Write port
+~~~~~~~~~~
+
+Every cycle with ``reg_valid`` high carries one word, which the tuner must take.
+There is no per-word handshake. The hub may set ``reg_valid`` only in a cycle
+after one in which its registered copy of ``reg_ready`` was high. Both ends are
+registered, so up to four words can arrive after the tuner lowers
+``reg_ready``. The tuner's queue holds 8 words, and ``reg_ready`` is high only
+while at least 4 entries are free beyond every word already on its way. Words
+leave the queue in order. Register words leave at once. Tap words wait for a
+free SRAM cycle, which at ``NTAPS`` = 32 comes twice in every 10 cycles.
