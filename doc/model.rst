@@ -96,10 +96,10 @@ that follows them gets exact results.
   register.
 * A tap word that is ``None`` makes an output undefined only when it meets a
   non-zero pre-added sum, because a product with zero is zero whatever the
-  SRAM holds. An undefined output of a disabled channel returns ``None`` fields
-  and leaves the power average undefined. The average stays undefined until an
-  output is computed with an averaging setting of 0. An enabled output that
-  depends on an undefined value raises ``UndefinedTapError``.
+  SRAM holds. An undefined output of a disabled channel returns ``None`` for I
+  and Q. The power average of a disabled channel is held at zero, so it never
+  holds an undefined value. An enabled output that depends on an undefined tap
+  raises ``UndefinedTapError``.
 * ``power`` is the log2 value of the average after this output's own power has
   been added. The AGC uses it, and the gain it produces applies from the next
   output.

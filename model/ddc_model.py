@@ -294,17 +294,17 @@ class Tuner:
         result = {"k": (number - 9) // 10, "i": i, "q": q, "power": None,
                   "enabled": enabled, "tap_set": self.tap_set}
 
-        # power estimator, every output
-        if i is None or q is None:
-            self.average = None
-        elif self.average is not None or self.avg_k == 0:
-            self.average = power_update(self.average or 0, i * i + q * q, self.avg_k)
-        if self.average is not None:
-            result["power"] = log2_estimate(self.average)
-        if enabled and result["power"] is None:
+        # power estimator, cleared while the channel is disabled
+        if not enabled:
+            self.average = 0
+            result["power"] = 0
+        elif i is None or q is None:
             raise UndefinedTapError(
                 "output %d of an enabled channel depends on an undefined tap word "
-                "of set %d or on an estimate built from one" % (result["k"], self.tap_set))
+                "of set %d" % (result["k"], self.tap_set))
+        else:
+            self.average = power_update(self.average, i * i + q * q, self.avg_k)
+            result["power"] = log2_estimate(self.average)
         return result
 
 

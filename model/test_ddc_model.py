@@ -269,7 +269,7 @@ class TunerTest(unittest.TestCase):
         self.assertEqual([r["i"] for r in results], [0, 0, 0])
         results = run_tuner(tuner, [(True, 100, 100)] * 30)
         self.assertIsNone(results[-1]["i"])
-        self.assertIsNone(results[-1]["power"])
+        self.assertEqual(results[-1]["power"], 0)
         tuner.write(model.REG_ENABLE, 1)
         with self.assertRaises(model.UndefinedTapError):
             run_tuner(tuner, [(True, 100, 100)] * 10)
@@ -296,13 +296,17 @@ class PowerTest(unittest.TestCase):
         for average, value in expected.items():
             self.assertEqual(model.log2_estimate(average), value, "a = %d" % average)
 
-    def test_estimator_runs_on_every_output(self):
+    def test_estimator_starts_at_enable(self):
         tuner = loaded_tuner("lp3m2", model.frequency_word(20e6))
         tuner.write(model.REG_AVERAGING, 3)
-        average = 0
         pairs = model.tone_pairs(1000, [(20.5e6, 1800, 0.0)])
-        for result in run_tuner(tuner, pairs):
+        for result in run_tuner(tuner, pairs[:500]):
             self.assertFalse(result["enabled"])
+            self.assertEqual(result["power"], 0)
+        tuner.write(model.REG_ENABLE, 1)
+        average = 0
+        for result in run_tuner(tuner, pairs[500:]):
+            self.assertTrue(result["enabled"])
             power = result["i"] ** 2 + result["q"] ** 2
             average += (power - average) // 8
             self.assertEqual(result["power"], model.log2_estimate(average))
@@ -360,7 +364,8 @@ class AgcTest(unittest.TestCase):
             settled = max((index for index, error in enumerate(errors) if error > 32), default=-1) + 1
             print("\n  channel %d: ideal %+.0f, settled after %d samples" % (
                 channel, ideal, settled), end=" ")
-            self.assertLess(settled, 60)
+            # the estimator starts from zero at the enable, so its own settling comes first
+            self.assertLess(settled, 100)
             level = max(abs(complex(r["out_i"], r["out_q"])) for r in records[-20:])
             self.assertAlmostEqual(20 * math.log10(level / 2 ** (self.target / 2048 - 4)), 0.0,
                                    delta=0.5)

@@ -1,0 +1,508 @@
+Houting-DDC plan
+================
+
+Houting-DDC is the upstream channelizer of a remote-PHY node receiver. It mixes
+four channels of up to 6.4 MHz out of the 5 to 85 MHz band that the ADC
+delivers at 204.8 Msps, decimates each by 20 to 10.24 Msps, scales each with
+its own AGC loop and sends them on one output stream. Four placed copies of one
+hardened partition, ``ddc_tuner``, extract the channels. The top level,
+``ddc_top``, holds what they share.
+
+The ports, registers and packets are in the interface document. This plan gives
+the arithmetic, the structure, the clocking and the floorplan.
+
+Data path arithmetic
+--------------------
+
+The model in ``model/`` follows this section bit for bit. All values are two's
+complement unless called unsigned. ``>>>`` is an arithmetic shift right, which
+rounds toward minus infinity. ``sat_N(x)`` limits x to the range of an N-bit
+signed number.
+
+Pair n (see the interface document, section "Sample input") carries samples
+``x0[n]`` (earlier) and ``x1[n]``. A pair with ``adc_valid`` low is a pair of
+zeros.
+
+NCO
+~~~
+
+The NCO holds a 32-bit phase ``P``, zero at reset. For pair n, lane 0 uses the
+phase ``P + O`` and lane 1 the phase ``P + O + F``, where ``F`` is the frequency
+register and ``O`` is the phase register shifted left by 16. After a valid pair,
+``P`` advances by ``2F`` (modulo 2^32). An invalid pair leaves it unchanged.
+
+The top 11 bits of a lane's phase address the table. Bits [31:29] select the
+octant ``o`` and bits [28:21] the index ``j``. In odd octants the index is
+mirrored (``j' = 255 - j``), in even ones ``j' = j``. The first-octant table
+holds, for ``i`` from 0 to 255::
+
+    S[i] = round(32767 * sin(pi/4 * (i + 0.5) / 256))
+    C[i] = round(32767 * cos(pi/4 * (i + 0.5) / 256))
+
+With ``s = S[j']`` and ``c = C[j']`` the lane's sine and cosine are:
+
+======  =======  =======
+Octant  sine     cosine
+======  =======  =======
+0       s        c
+1       c        s
+2       c        -s
+3       s        -c
+4       -s       -c
+5       -c       -s
+6       -c       s
+7       -s       c
+======  =======  =======
+
+The half-step offset in the table makes every entry's negative exact, so the
+table needs no extra entries. Each lane has its own copy of the table.
+
+Mixer
+~~~~~
+
+Each lane multiplies its sample by exp(-j theta)::
+
+    I = (x * cos + 256) >>> 9
+    Q = (x * (-sin) + 256) >>> 9
+
+Both are 18 bits wide. The largest product (2048 x 32767) stays inside 18 bits
+after the shift, so the mixer needs no saturation.
+
+First halfband
+~~~~~~~~~~~~~~
+
+The first halfband has 11 taps, ``[3, 0, -16, 0, 77, 128, 77, 0, -16, 0, 3] / 256``,
+and returns one output per pair. With ``a[i]`` the lane 1 mixer output of pair
+``n - i`` and ``b`` the lane 0 mixer output of pair ``n - 2``, for I and Q
+alike::
+
+    acc  = 3 * (a[0] + a[5]) - 16 * (a[1] + a[4]) + 77 * (a[2] + a[3]) + 128 * b
+    w[n] = sat_18((acc + 128) >>> 8)
+
+Only lane 1 meets non-zero taps away from the centre, so lane 0 needs only a
+delay of two pairs. The constants are shift-and-add terms (77 = 64 + 8 + 4 + 1).
+The passband droop is below 0.02 dB up to 10 MHz and the stopband is below
+-54 dB from 92 MHz.
+
+Second halfband
+~~~~~~~~~~~~~~~
+
+The second halfband has 19 taps with the centre 512/1024 and the pairs
+``g1 = 319``, ``g3 = -94``, ``g5 = 44``, ``g7 = -20``, ``g9 = 7`` (in units of
+1/1024) at distances 1, 3, 5, 7 and 9 from the centre. It returns output m
+after input ``w[2m + 1]``::
+
+    acc  = 512 * w[2m - 8] + sum over d in {1, 3, 5, 7, 9} of g_d * (w[2m - 8 + d] + w[2m - 8 - d])
+    v[m] = sat_18((acc + 512) >>> 10)
+
+Output m therefore rests on pairs up to ``2m + 1``.
+
+Channel FIR
+~~~~~~~~~~~
+
+The channel FIR has ``NTAPS`` symmetric taps ``c[t] = c[NTAPS - 1 - t]``
+(``NTAPS`` = 32, a multiple of 4 from 24 to 36). It returns output k after input
+``v[5k + 4]``, and so rests on pairs up to ``10k + 9``::
+
+    acc  = sum for t from 0 to NTAPS/2 - 1 of c[t] * (v[5k + 4 - t] + v[5k + 4 - (NTAPS - 1 - t)])
+    u[k] = sat_20((acc + 2^14) >>> 15)
+
+Taps are 16-bit, in units of 2^-15. Set ``s`` keeps its taps in SRAM words
+``32s`` to ``32s + 31``. Word ``32s + j`` holds ``c[2j]`` in bits [15:0] and
+``c[2j + 1]`` in bits [31:16], for ``j`` from 0 to ``NTAPS/4 - 1``. The rest
+of the set's words are not read.
+
+The tap set register is sampled once at each output boundary, and output k
+uses only that set. The FIR reads word ``j`` of the set in cycle ``j`` of the
+10-cycle output period, so ``10 - NTAPS/4`` cycles stay free for tap writes.
+
+Power estimator
+~~~~~~~~~~~~~~~
+
+For each channel sample ``u[k]`` the estimator forms the unsigned 40-bit power
+``s = I^2 + Q^2`` and the average ``a`` (unsigned, 40 bits, zero at reset)::
+
+    a = a + ((s - a) >>> K)
+
+where K is the averaging register. The reported estimate ``L`` is a 16-bit log2
+value of ``a`` in units of 1/1024. For ``a = 0`` it is 0. Otherwise, with ``e``
+the position of the leading one of ``a`` and ``f`` the 10 bits that follow it
+(zero-filled when ``e < 10``)::
+
+    L = 1024 * e + f
+
+While the channel is disabled the average is held at zero, and it starts
+again from the first enabled sample. An estimate therefore never rests on
+samples taken before the taps were loaded.
+
+AGC loop and requantizer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel has a gain register ``G`` (16 bits, zero at reset) in units of
+1/1024 of log2 amplitude, limited to -8192 to 8191. At each estimate ``L`` that
+the channel delivers::
+
+    if fixed:  G = clamp(fixed gain)
+    else:      G = clamp(G + ((T - L - 2G) >>> (step + 1)))
+
+The output power is the estimate plus twice the gain, so ``T - L - 2G`` is the
+loop's error. With the step of ``2^-(step+1)`` a step setting of 0 settles in one
+update, and every setting is stable.
+
+The requantizer applies ``G`` to the channel's next sample. With ``gi = G >>> 10``
+(-8 to 7), ``gf = G mod 1024`` and the mantissa table
+``M = [256, 267, 279, 292, 304, 318, 332, 347, 362, 378, 395, 412, 431, 450, 470, 490]``
+(``round(256 * 2^(i/16))``)::
+
+    r = 12 - gi                       (5 to 20)
+    y = sat_sym((x * M[gf >>> 6] + 2^(r - 1)) >>> r)
+
+for I and Q alike, where ``sat_sym`` limits to plus or minus 32767. At ``G = 0``
+the requantizer drops the four lowest of the FIR's 20 bits.
+
+A sample dropped by the loss rule still updates the loop.
+
+Structure
+---------
+
+Each tuner extracts one channel, from the sample pair to the power estimate.
+The top distributes the samples, scales and buffers the four channels, and
+decodes the configuration link. Every unit is one module, and the layout flow
+finds each by its instance name.
+
+==================  ===================  =====  =====================  =====================  =====================
+Instance            Module               Level  Input rate             Output rate            Output width
+==================  ===================  =====  =====================  =====================  =====================
+``u_nco``           ``tuner_nco``        tuner  registers              2 phases per clock     16-bit cosine and sine
+``u_mixer``         ``tuner_mixer``      tuner  2 real per clock       2 complex per clock    18-bit I and Q
+``u_hb1``           ``halfband1``        tuner  2 complex per clock    1 per clock            18
+``u_hb2``           ``halfband2``        tuner  1 per clock            1 per 2 clocks         18
+``u_fir``           ``channel_fir``      tuner  1 per 2 clocks         1 per 10 clocks        20
+``u_tap_ram``       ``tap_ram``          tuner  1 access per clock     1 word per clock       32
+``u_power``         ``power_estimator``  tuner  1 per 10 clocks        1 per 10 clocks        16
+``u_config``        ``tuner_config``     tuner  1 word per clock       registers, tap writes  32
+``u_reset_sync``    ``reset_sync``       both   reset pin              released reset         1
+``u_sample_input``  ``sample_input``     top    1 pair per clock       1 pair per clock       24 + valid
+``u_hub``           ``tuner_hub``        top    1 pair per clock       4 pairs per clock      24 + valid each
+``u_tuner0..3``     ``ddc_tuner``        top    1 pair per clock       1 per 10 clocks        20-bit I and Q
+``u_requant``       ``requantizer``      top    4 x 1 per 10 clocks    4 x 1 per 10 clocks    16-bit I and Q
+``u_agc0..3``       ``agc_loop``         top    1 per 10 clocks        1 per 10 clocks        16-bit gain
+``u_fifo0..3``      ``channel_fifo``     top    1 per 10 clocks        up to 1 per clock      32
+``u_framer``        ``output_framer``    top    4 FIFOs                1 word per clock       32 + 2-bit tag
+``u_decoder``       ``config_decoder``   top    1 word per clock       1 word per clock       11 + 32
+==================  ===================  =====  =====================  =====================  =====================
+
+The tuner has one parameter, ``NTAPS``, with the default and range given under
+"Channel FIR". It is never overridden at an instance, so the four copies share
+one netlist and one layout. ``channel_fir`` stops elaboration on an illegal
+value.
+
+``u_hub`` contains the top side of every tuner port. For each tuner it keeps a
+copy of the sample register, capture registers for the channel sample and the
+power estimate, and the write port registers with a registered ``reg_ready``.
+It also passes configuration words on to the tuners, and during a broadcast it
+keeps a separate valid for each tuner.
+
+The four channels share one requantizer datapath. All four tuners deliver their
+samples to the hub together, and the requantizer handles them one per cycle,
+channel k in cycle k after their arrival. That timing relies on the tuners
+leaving reset together and decimating from reset, enabled or not (see the
+interface document, section "Channel enable"). The loss decision is taken once
+for each sample slot, from the fill levels of the enabled channels' FIFOs and
+the words already on their way to them.
+
+``out_ready`` enables loading of the output register directly. The framer sees
+a registered ready, which a skid buffer behind the output register provides.
+
+Fixed latencies
+---------------
+
+The sample bus passes three registers from the pins to the tuner's input
+register inclusive. These are ``adc_data_pin_q`` in ``u_sample_input`` next to
+the pins, ``smp_data_q[k]`` in ``u_hub`` (one copy for each tuner, placed next
+to that tuner's pins) and ``smp_data_pin_q`` in ``u_tunerk``. That is 3 cycles
+against the specification's limit of 4. Every tuner's path has the same three
+registers and none depends on placement, so the count is equal in all four
+instances. The fourth cycle is held in reserve for a change of floorplan.
+
+Five register stages separate a tuner's power register (``pwr_data_pin_q``)
+from the requantizer's gain register (``gain_q``): the hub's capture register,
+the error, the integration, the gain format and ``gain_q`` itself. The
+specification's limit is 7. The power register follows its channel sample by 4
+cycles, and the table counts cycles from the edge t at which the tuner's output
+register takes channel sample n.
+
+========  ========================================================
+Edge      Event
+========  ========================================================
+t         ``iq_i_pin_q`` and ``iq_q_pin_q`` take sample n
+t + 4     ``pwr_data_pin_q`` takes the estimate of sample n
+t + 9     ``gain_q`` takes the gain from sample n (five stages)
+t + 10    the tuner's output register takes sample n + 1
+t + 11    the hub captures sample n + 1 of all four channels
+t + 19    ``gain_q`` takes the gain from sample n + 1
+========  ========================================================
+
+The requantizer reads channel k's gain while it serves that channel, in the
+k-th cycle after edge t + 11. It must never read it before that edge. Every
+channel then scales sample n + 1 with the gain from sample n, because that gain
+is in place two cycles early and the next one comes only at edge t + 19. At the
+limit of 7 stages the gain would land at edge t + 11 itself, still in time.
+
+Clocks, resets and scan
+-----------------------
+
+The design has one clock, ``clk``, and two modes. Each level has one SDC file
+for each mode.
+
+=========  ===========  ===========  =============  =============================
+Mode       Period       ``scan_en``  ``test_mode``  Use
+=========  ===========  ===========  =============  =============================
+``func``   9.765625 ns  0            0              operation at 102.4 MHz
+``shift``  40 ns        1            1              scan shift at 25 MHz
+=========  ===========  ===========  =============  =============================
+
+Clock gating uses only the ``clock_gate`` wrapper, which instantiates
+``sg13g2_slgcp_1`` and connects its test enable to ``scan_en``. Gates sit on
+the FIR's data registers and on each stage that loads once in 2 or 10 cycles.
+In ``shift`` all gates are open.
+
+The tuner and the top get separate clock trees. The tuner's timing model
+carries its insertion delay, and the top's tree is built to arrive at each
+tuner's clock pin that much earlier than at the top's registers. A hub register
+and the tuner port register facing it are then clocked at the same time, and
+the project's flat timing measures the skew left across the boundary.
+
+Assertion of ``rst_n`` is asynchronous. Its release passes the top's
+``u_reset_sync`` (``reset_sync`` with two stages) and then a single re-timing
+stage, the ``u_reset_sync`` of each tuner, next to the tuner's pin. The four
+tuners come out of reset on the same edge. The released reset is timed like any
+other path (recovery and removal), from the top's synchronizer to the four
+tuner pins and from each tuner's stage to its registers. In ``func`` the path
+from the ``rst_n`` pin into the top's synchronizer is not timed against the
+clock. It is only bounded in delay, and the constraints give the reason. In
+``test_mode`` both synchronizers pass ``rst_n`` straight through, so the pin
+drives every reset directly.
+
+Scan covers every flip-flop. A tuner carries two chains (``scan_in[1:0]`` to
+``scan_out[1:0]``), and the top carries eight. Top chain k runs from
+``scan_in[k]`` through a segment of top flip-flops, then through chain k mod 2
+of ``u_tuner(k/2)``, to ``scan_out[k]``. The top's flip-flops are shared evenly
+among the eight segments. Chains are stitched in placement order, and a lockup
+latch is inserted where a chain passes from one level to the other, because the
+two trees match only in their nominal delays. No chain ends on the first stage
+of a synchronizer. That stage would then drive a scan port as well as its
+second stage, which the clock-domain crossing check reports as an
+unsynchronized output. In the RTL the scan inputs are unread and the scan
+outputs are tied low. The chains exist from scan insertion on.
+
+Memories
+--------
+
+=================================  ======================================  ===============  =========  ======
+Macro instance (k = 0 to 3)        Macro                                   Size (um)        Level      Copies
+=================================  ======================================  ===============  =========  ======
+``u_tunerk/u_tap_ram/u_sram``      ``RM_IHPSG13_1P_1024x32_c2_bm_bist``    416.64 x 336.46  tuner      4
+``u_fifok/u_fifo_ram/u_sram``      ``RM_IHPSG13_2P_256x32_c2_bm_bist``     702.83 x 136.97  top        4
+=================================  ======================================  ===============  =========  ======
+
+The RTL reaches each macro through its wrapper (``tap_ram``, ``fifo_ram``)
+alone. The wrappers tie every ``*_DLY`` pin high and hold every BIST enable
+low. Metal1 to Metal4 are obstructed over both macros, and every signal pin
+lies on one long edge, which is the south edge in R0. The tap SRAM is placed R0
+along the tuner's north edge with its pins toward the logic. Within a FIFO pair
+the macro above is placed R0 and the one below MX, which turns both pin edges
+toward the band between them.
+
+At the slow corner the tap SRAM takes 7.3 ns from clock to read data, out of a
+9.77 ns period, and the FIFO takes 5.3 ns. On both macros the input hold
+requirement reaches 0.92 ns at the slow corner and 0.36 ns at the fast corner.
+Hold repair therefore adds delay cells on their address, data and control nets.
+These nets start at registers, so the added delay comes from paths with slack
+to spare.
+
+A register next to the macro's pins captures its read data, with no logic in
+between. The macro must never be clocked later than that register, because the
+tap SRAM's read path has little margin (see "Timing budgets").
+
+Floorplan
+---------
+
+These figures rest on the size estimate below, and are redone from the first
+synthesis.
+
+Tuner
+~~~~~
+
+The cell area is estimated from 3,700 scan flip-flops of 63.5 um2 each and
+16,300 other cells averaging 11 um2, about 415,000 um2 in all. Utilization at
+the start of placement is the cell area of the netlist entering placement, with
+scan cells and clock gates but before any tree or repair buffers, over the core
+area minus the SRAM and its halo.
+
+* At 52% the cells need 415,000 / 0.52 = 798,100 um2.
+* The SRAM sits in the north-east corner of the core, so its 20 um halo lies on
+  its west and south sides only. SRAM and halo take 436.64 x 356.46 =
+  155,600 um2, and the core needs about 953,700 um2.
+* The core takes a width-to-height ratio of 1,380 to 725, which lets two
+  tuners side by side fill the width of a 1.5 : 1 die. On the grid that is
+  1,347.36 x 706.86 um (2,807 sites of 0.48 um by 187 rows of 3.78 um).
+* The core is inset 4.80 um (10 sites) from the west and east edges and
+  7.56 um (2 rows) from the south and north edges. The outline is therefore
+  1,356.96 x 721.98 um.
+* The utilization comes to 415,000 / (952,400 - 155,600) = 52.1%.
+
+The width is a multiple of the 0.48 um site and the height a multiple of the
+3.78 um row, which is also 9 horizontal tracks of 0.42 um. Mirrored copies
+therefore keep their rows, tracks and pins on the top's grid.
+
+Seen in the tuner's own frame, the SRAM is placed R0 in the north-east corner.
+The FIR and the capture registers for the SRAM's read data lie below it,
+between the SRAM and the ports, and the full-rate front end takes the open area
+to the west. All 136 ports sit in one cluster 400 um wide on the south edge,
+ending 10 um short of the east corner, which gives a pitch of about 2.9 um.
+
+Inside the tuner the grid consists of Metal1 followpins, horizontal Metal5
+straps running across the SRAM's vertical Metal4 supply pins, and vertical
+TopMetal1 straps that double as the partition's supply pins. Signal routing is
+limited to Metal1 through Metal5, and the abstract obstructs every layer up to
+TopMetal1 across the outline.
+
+Top
+~~~
+
+Two tuner heights, a 400 um spine and a 10 um margin at the south and north
+edges set the die's height. The aspect ratio then sets its width, and the four
+tuners are centred in it.
+
+* Height: 2 x 721.98 + 400 + 2 x 10 = 1,863.96 um, rounded up to 494 rows,
+  1,867.32 um.
+* Width: 1.5 x 1,867.32 = 2,800.98 um, rounded down to 5,835 sites,
+  2,800.80 um. The area is 5.23 mm2.
+* Centring leaves a channel of 20.64 um between the tuners of a row, a spine of
+  400.68 um (y = 733.32 to 1,134.00 um) and margins of 33.12 um at the west and
+  east edges and 11.34 um at the south and north edges.
+
+=============  ========  ===========  =========================
+Instance       Quadrant  Orientation  Origin (um)
+=============  ========  ===========  =========================
+``u_tuner0``   NW        R0           (33.12, 1,134.00)
+``u_tuner1``   NE        MY           (1,410.72, 1,134.00)
+``u_tuner2``   SW        MX           (33.12, 11.34)
+``u_tuner3``   SE        R180         (1,410.72, 11.34)
+=============  ========  ===========  =========================
+
+With these orientations every tuner's pin cluster faces the spine at the die's
+centre. The four clusters lie between x = 980 and 1,821 um.
+
+The keep-out is 250 x 250 um, centred on the west edge (x = 0 to 250 um, y =
+808.66 to 1,058.66 um). It lies inside the spine with 75.34 um to spare above
+and below, where the west pins and the pin registers of ``u_sample_input`` sit.
+Placement and routing are both blocked inside it, on all layers.
+
+Going east along the spine there are:
+
+* the keep-out, flanked by the sample pins and their registers,
+* FIFO pair A (``u_fifo0`` upper, ``u_fifo1`` lower) from x = 290.40 um, 40 um
+  clear of the keep-out,
+* the hub region (``u_hub``, ``u_requant`` and ``u_agc0..3``), 814 um wide,
+  under the four pin clusters,
+* FIFO pair B (``u_fifo2`` upper, ``u_fifo3`` lower), placed as the mirror
+  image of pair A about the die's centre line, from x = 1,807.20 um,
+* the framer and the decoder in the last 291 um, next to the east pins.
+
+A FIFO pair is 2 x 136.97 + 80 = 353.94 um high. The 80 um band between the two
+macros holds both FIFO controllers. The remaining 46.74 um of the spine is
+split into gaps of about 22 um above and 25 um below the pair, because the
+upper macro sits on a row line. The only plain channel between partitions is
+the 20.64 um between the tuners of a row, inside the specification's 40 um.
+Channels beside the FIFOs and the spine itself are not capped.
+
+At the top, Metal1 followpins run along the top's own rows, vertical TopMetal1
+straps cover the top's own area, and horizontal TopMetal2 straps span the die
+outside the keep-out. The TopMetal2 straps connect to the tuners' TopMetal1
+supply pins. Each FIFO brings its supplies out as vertical Metal4 stripes,
+parallel to TopMetal1, which therefore cannot reach them reliably. Every FIFO
+gets a local Metal5 grid instead, with horizontal straps over its VDD, VDDARRAY
+and VSS pins, tied up to TopMetal1. Straps for VDD and VDDARRAY cover just the
+span of their own pins. No strap enters the keep-out. Top-level signal routing
+uses Metal2 through TopMetal1.
+
+Buses along the spine must pass over the FIFOs on Metal5, since the macros
+obstruct the layers below. Over a pair the macros are 273.94 um high, which is
+652 tracks of 0.42 um. The macro grids take an estimated 30% of these and leave
+about 456 tracks for the roughly 135 wires that cross the pair. The band and
+the gaps beside a pair are open on every layer.
+
+The specification's static IR-drop limit of 3% per rail is shared between the
+levels, because their drops add. The tuner gets 2.0% from its TopMetal1 pins to
+its cells, where most of the switching is, and the top gets 1.0%.
+
+Timing budgets
+--------------
+
+In ``func`` a register-to-register path leaves roughly 8.8 ns of logic and
+wiring delay, that is (9.766 - 0.3 uncertainty - about 0.2 setup) / 1.05 for 5%
+OCV. The tap SRAM's read path uses 7.3 x 1.05 + 0.3 + 0.2 = 8.2 ns before any
+wire, which leaves about 1.5 ns after derating for routing to the capture
+register. The FIFO's read path leaves about 3.7 ns.
+
+Top port delays are referred to the mean clock arrival at the registers. Inputs
+are driven by an ``sg13g2_buf_4`` and outputs see 20 fF. The last column is
+what remains inside the block after uncertainty, setup and derating.
+
+============================================  ===========  ============  ===========================
+Top ports in ``func``                         Input delay  Output delay  Left inside
+============================================  ===========  ============  ===========================
+``adc_data``, ``adc_valid``                   3.9 ns                     5.1 ns
+``out_ready``                                 4.9 ns                     4.2 ns
+``out_data``, ``out_chan``, ``out_valid``                  4.9 ns        4.3 ns
+``cfg_data``, ``cfg_valid``                   5.3 ns                     3.8 ns
+``cfg_ready``                                              5.3 ns        4.0 ns
+other ports                                   4.9 ns       4.9 ns        4.2 ns in, 4.3 ns out
+============================================  ===========  ============  ===========================
+
+Within its 4.2 ns, ``out_ready`` has to reach the load enable of 35 output
+flip-flops, so its buffer tree and the output register are placed next to the
+east pins. In ``shift`` all top ports use 12 ns for input and output delay
+alike.
+
+The budgets of the tuner's ports, its clock arrival and its boundary loads are
+derived from the top floorplan. Every port is driven by an ``sg13g2_buf_4`` and
+loaded with the wire from the far end of its pin cluster to the hub. Initially
+every tuner port gets 40% of the period outside the tuner, 3.91 ns in ``func``
+and 16 ns in ``shift``. Once the first flat timing run with parasitics
+extracted at both levels is available, the budgets are revised a single time.
+The port budget document records every port that moved and why.
+
+Size
+----
+
+The table is the planned estimate. The first synthesis replaces it, and its
+counts go into the last column.
+
+====================================================  ================  ================
+Unit                                                  Cells (estimate)  Cells (measured)
+====================================================  ================  ================
+``tuner_nco``                                         2,500             first synthesis
+``tuner_mixer``                                       3,600             first synthesis
+``halfband1``                                         2,800             first synthesis
+``halfband2``                                         2,000             first synthesis
+``channel_fir``                                       7,500             first synthesis
+``power_estimator``, ``tuner_config``                 1,600             first synthesis
+``ddc_tuner``                                         20,000            first synthesis
+``sample_input`` and hub registers                    800               first synthesis
+``requantizer``                                       1,500             first synthesis
+``agc_loop`` (4)                                      3,200             first synthesis
+``channel_fifo`` controllers (4)                      1,200             first synthesis
+``output_framer``, ``config_decoder``                 2,000             first synthesis
+reset, clock gates, scan and tuner-facing registers   3,300             first synthesis
+``ddc_top`` own                                       12,000            first synthesis
+====================================================  ================  ================
+
+Multipliers are expensive in this kit, which lacks a full-adder cell. All of
+its flip-flops carry a reset pin, and each flip-flop that needs no reset takes
+a tie cell as well, which the counts include. After the first synthesis
+``NTAPS`` is chosen within its range to bring the tuner closest to the planned
+19,000 cells. Should the tuner still miss that figure, this table is updated
+from the synthesis, and logic is never added or removed to hit it.
