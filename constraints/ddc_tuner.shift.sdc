@@ -1,0 +1,58 @@
+# ddc_tuner scan shift mode
+
+# Clock
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.3 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Mode
+# Hold scan shift on, so every scan flop loads its chain input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+# Hold the reset bypass on, so rst_n drives every reset directly as the tester expects.
+set_case_analysis 1 [get_ports test_mode]
+
+# Boundary
+# The load is the wire from the far end of the pin cluster to the hub, about 650 um.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.114 [all_inputs]
+set_load 0.114 [all_outputs]
+
+# Port delays from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Sample input
+set sample_inputs [get_ports {smp_data[*] smp_valid}]
+set_input_delay {*}$outside -max 16.0 $sample_inputs
+set_input_delay {*}$outside -min 0.1 $sample_inputs
+
+# Register writes
+set write_inputs [get_ports {reg_valid reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$outside -max 16.0 $write_inputs
+set_input_delay {*}$outside -min 0.1 $write_inputs
+set_output_delay {*}$outside -max 16.0 [get_ports reg_ready]
+set_output_delay {*}$outside -min 0.0 [get_ports reg_ready]
+
+# Channel sample and power estimate
+set channel_outputs [get_ports {iq_i[*] iq_q[*] iq_valid pwr_data[*] pwr_valid}]
+set_output_delay {*}$outside -max 16.0 $channel_outputs
+set_output_delay {*}$outside -min 0.0 $channel_outputs
+
+# Reset
+# In test mode rst_n reaches every reset pin without the synchronizer. The tester changes it
+# on the shift clock, so it keeps an ordinary budget.
+set_input_delay {*}$outside -max 16.0 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.1 [get_ports rst_n]
+
+# Scan and test ports
+set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$outside -max 16.0 $test_inputs
+set_input_delay {*}$outside -min 0.1 $test_inputs
+set_output_delay {*}$outside -max 16.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

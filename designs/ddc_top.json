@@ -1,0 +1,83 @@
+{
+  "top": "ddc_top",
+  "files": [
+    "rtl/common/clock_gate.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/tuner/channel_fir.sv",
+    "rtl/tuner/ddc_tuner.sv",
+    "rtl/tuner/halfband1.sv",
+    "rtl/tuner/halfband2.sv",
+    "rtl/tuner/power_estimator.sv",
+    "rtl/tuner/tap_ram.sv",
+    "rtl/tuner/tuner_config.sv",
+    "rtl/tuner/tuner_mixer.sv",
+    "rtl/tuner/tuner_nco.sv",
+    "rtl/top/agc_loop.sv",
+    "rtl/top/channel_fifo.sv",
+    "rtl/top/config_decoder.sv",
+    "rtl/top/ddc_top.sv",
+    "rtl/top/fifo_ram.sv",
+    "rtl/top/output_framer.sv",
+    "rtl/top/requantizer.sv",
+    "rtl/top/sample_input.sv",
+    "rtl/top/tuner_hub.sv"
+  ],
+  "inc": [
+    "rtl/tuner"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 9.765625,
+      "target_ns": 9.765625
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "ddc_tb",
+    "files": [
+      "tb/ddc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=agc",
+      "+test=ready",
+      "+test=tapsel",
+      "+test=config",
+      "+test=loss",
+      "+test=headers",
+      "+test=reset +verilator+rand+reset+2",
+      "+test=enable"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/ddc_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_1024x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/top/settings.tcl",
+    "sdc": [
+      "constraints/ddc_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_sample",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

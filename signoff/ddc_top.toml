@@ -1,0 +1,34 @@
+include = "signoff/ddc_top.limits.toml"
+design = "designs/ddc_top.json"
+patience = 3
+
+[files]
+synth = "build/synth/ddc_top/ddc_top.v"
+def = "build/ddc_top/final.def"
+gds = "build/ddc_top/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "ddc_tuner"
+lef = "build/ddc_tuner/ddc_tuner.lef"
+gds = "build/ddc_tuner/final.gds"
+lib = { slow = "build/ddc_tuner/ddc_tuner_slow.lib", typical = "build/ddc_tuner/ddc_tuner_typ.lib", fast = "build/ddc_tuner/ddc_tuner_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ddc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ddc_top.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after synthesis"

@@ -1,0 +1,43 @@
+include = "signoff/ddc_tuner.limits.toml"
+design = "designs/ddc_tuner.json"
+
+[files]
+synth = "build/synth/ddc_tuner/ddc_tuner.v"
+def = "build/ddc_tuner/final.def"
+gds = "build/ddc_tuner/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ddc_tuner.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ddc_tuner.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after synthesis"
+
+# Port budgets of the partition, derived from the top floorplan
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.1, 3.906]
+output_ns = [0.0, 3.906]
+driver = "sg13g2_buf_4"
+load_ff = 114
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.1, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 114
+against = "mean"
