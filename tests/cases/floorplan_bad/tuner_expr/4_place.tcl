@@ -1,0 +1,2 @@
+# Global placement
+set_routing_layers -signal $signal_layers
