@@ -55,6 +55,7 @@
       "+test=config",
       "+test=loss",
       "+test=headers",
+      "+test=reset",
       "+test=reset +verilator+rand+reset+2",
       "+test=enable"
     ]
@@ -62,6 +63,7 @@
   "spec": "doc/interface.rst",
   "model": "model/ddc_model.py",
   "macros": [
+    "ddc_tuner",
     "RM_IHPSG13_1P_1024x32_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist"
   ],

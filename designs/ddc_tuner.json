@@ -55,6 +55,7 @@
       "+test=config",
       "+test=loss",
       "+test=headers",
+      "+test=reset",
       "+test=reset +verilator+rand+reset+2",
       "+test=enable"
     ],

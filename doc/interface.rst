@@ -296,4 +296,4 @@ registered, so up to four words can arrive after the tuner lowers
 ``reg_ready``. The tuner's queue holds 8 words, and ``reg_ready`` is high only
 while at least 4 entries are free beyond every word already on its way. Words
 leave the queue in order. Register words leave at once. Tap words wait for a
-free SRAM cycle, which at ``NTAPS`` = 32 comes twice in every 10 cycles.
+free SRAM cycle, which at ``NTAPS`` = 24 comes four times in every 10 cycles.

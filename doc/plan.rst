@@ -101,7 +101,7 @@ Channel FIR
 ~~~~~~~~~~~
 
 The channel FIR has ``NTAPS`` symmetric taps ``c[t] = c[NTAPS - 1 - t]``
-(``NTAPS`` = 32, a multiple of 4 from 24 to 36). It returns output k after input
+(``NTAPS`` = 24, a multiple of 4 from 24 to 36). It returns output k after input
 ``v[5k + 4]``, and so rests on pairs up to ``10k + 9``::
 
     acc  = sum for t from 0 to NTAPS/2 - 1 of c[t] * (v[5k + 4 - t] + v[5k + 4 - (NTAPS - 1 - t)])
@@ -478,31 +478,43 @@ The port budget document records every port that moved and why.
 Size
 ----
 
-The table is the planned estimate. The first synthesis replaces it, and its
-counts go into the last column.
+The estimate came before any RTL. The measured column is the first synthesis
+at the slow corner and 9.765625 ns with ``NTAPS`` = 24 (run ``tuner_synth_1``
+in the run records for the tuner, the top's first synthesis for the top),
+buffers included.
 
 ====================================================  ================  ================
 Unit                                                  Cells (estimate)  Cells (measured)
 ====================================================  ================  ================
-``tuner_nco``                                         2,500             first synthesis
-``tuner_mixer``                                       3,600             first synthesis
-``halfband1``                                         2,800             first synthesis
-``halfband2``                                         2,000             first synthesis
-``channel_fir``                                       7,500             first synthesis
-``power_estimator``, ``tuner_config``                 1,600             first synthesis
-``ddc_tuner``                                         20,000            first synthesis
-``sample_input`` and hub registers                    800               first synthesis
-``requantizer``                                       1,500             first synthesis
-``agc_loop`` (4)                                      3,200             first synthesis
-``channel_fifo`` controllers (4)                      1,200             first synthesis
-``output_framer``, ``config_decoder``                 2,000             first synthesis
-reset, clock gates, scan and tuner-facing registers   3,300             first synthesis
-``ddc_top`` own                                       12,000            first synthesis
+``tuner_nco``                                         2,500             2,624
+``tuner_mixer``                                       3,600             3,018
+``halfband1``                                         2,800             2,395
+``halfband2``                                         2,000             2,538
+``channel_fir``                                       7,500             7,875
+``power_estimator``, ``tuner_config``                 1,600             3,502
+partition top, reset and SRAM wrapper                                   253
+``ddc_tuner``                                         20,000            22,205
+``sample_input`` and hub registers                    800               545
+``requantizer``                                       1,500             2,359
+``agc_loop`` (4)                                      3,200             2,061
+``channel_fifo`` controllers (4)                      1,200             754
+``output_framer``, ``config_decoder``                 2,000             1,151
+reset, clock gates and top wiring                     3,300             50
+``ddc_top`` own                                       12,000            6,920
 ====================================================  ================  ================
 
 Multipliers are expensive in this kit, which lacks a full-adder cell. All of
-its flip-flops carry a reset pin, and each flip-flop that needs no reset takes
-a tie cell as well, which the counts include. After the first synthesis
-``NTAPS`` is chosen within its range to bring the tuner closest to the planned
-19,000 cells. Should the tuner still miss that figure, this table is updated
-from the synthesis, and logic is never added or removed to hit it.
+its flip-flops carry a reset pin, so the counts hold no tie cells for
+flip-flops without a reset. Scan flip-flops are swapped in during layout and
+are not in these counts.
+
+``NTAPS`` moves the tuner's size little, because the FIR's four
+multiply-accumulate units do not depend on it. The first synthesis gave
+22,205 cells at 24 taps, 22,567 at 28, 22,812 at 32 and 23,035 at 36. No value
+reaches the requirements' 19,000, so ``NTAPS`` is 24, the value that comes
+nearest, and the planned size of the tuner is corrected to 22,200 cells. The
+top's own logic came out at 6,920 cells against the 12,000 planned, mostly
+because the hub's tuner-facing registers double as the requantizer's holding
+registers and the FIFO controllers are small. The planned size of the top is
+corrected to 6,900 cells, so the whole design holds about 95,700 cells. No
+logic was added or removed to reach either figure.

@@ -169,7 +169,7 @@ def power_update(average, power, shift):
 
 # Tap sets
 
-def design_taps(name, ntaps=32):
+def design_taps(name, ntaps=24):
     if name == "center":
         taps = [0] * ntaps
         taps[ntaps // 2 - 1] = taps[ntaps // 2] = 16384
@@ -210,7 +210,7 @@ def tap_words(taps):
 # Tuner partition
 
 class Tuner:
-    def __init__(self, ntaps=32):
+    def __init__(self, ntaps=24):
         if ntaps % 4 or not 24 <= ntaps <= 36:
             raise ValueError("NTAPS must be a multiple of 4 from 24 to 36")
         self.ntaps = ntaps
@@ -323,7 +323,7 @@ def requantize(x, gain):
 
 
 class Channel:
-    def __init__(self, ntaps=32):
+    def __init__(self, ntaps=24):
         self.tuner = Tuner(ntaps)
         self.gain = 0
         self.target = 34816
@@ -360,7 +360,7 @@ class Channel:
         return result
 
 
-def run_channels(pairs, writes, ntaps=32):
+def run_channels(pairs, writes, ntaps=24):
     channels = [Channel(ntaps) for _ in range(4)]
     outputs = [[] for _ in range(4)]
     pending = sorted(writes, key=lambda write: write[0])
@@ -580,7 +580,7 @@ def main(argv=None):
     vector.add_argument("--out", required=True)
     vector.add_argument("--pairs", type=int, default=12000)
     vector.add_argument("--lead", type=int, default=2000)
-    vector.add_argument("--ntaps", type=int, default=32)
+    vector.add_argument("--ntaps", type=int, default=24)
     vector.add_argument("--freq", type=float, nargs=4, default=[12.0, 30.0, 47.5, 71.2],
                         metavar="MHZ")
     vector.add_argument("--phase", type=int, nargs=4, default=[0, 0x4000, 0x8000, 0xC000])

@@ -70,7 +70,7 @@ def reference_chain(pairs, freq, phase, taps):
     return stage1, stage2, stage3, saturations[0]
 
 
-def loaded_tuner(taps="lp3m2", frequency=0, tap_set=0, ntaps=32):
+def loaded_tuner(taps="lp3m2", frequency=0, tap_set=0, ntaps=24):
     tuner = model.Tuner(ntaps)
     coefficients = taps if isinstance(taps, list) else model.design_taps(taps, ntaps)
     for j, word in enumerate(model.tap_words(coefficients)):

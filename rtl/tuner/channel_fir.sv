@@ -1,7 +1,7 @@
 // Channel FIR, decimation by 5
 
 module channel_fir #(
-  parameter int NTAPS = 32
+  parameter int NTAPS = 24
 ) (
   input  logic               clk,
   input  logic               rst_n,

@@ -1,7 +1,7 @@
 // Tuner partition
 
 module ddc_tuner #(
-  parameter int NTAPS = 32
+  parameter int NTAPS = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,
