@@ -9,6 +9,10 @@ gds = "build/ddc_tuner/final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 
+# The tuner is tested where it stands, in the top's bench, which also holds the FIFO SRAMs
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ddc_tuner.func.sdc"]

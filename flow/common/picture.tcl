@@ -4,4 +4,5 @@ foreach lef $::env(LEFS) {
     read_lef $lef
 }
 read_def $::env(DEF)
-save_image -width 1600 $::env(IMAGE)
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1600}]
+save_image -width $width $::env(IMAGE)

@@ -49,3 +49,50 @@ set sram_strap_offset 5.0
 # 4 placement
 set placement_density 0.60
 set signal_layers Metal1-Metal5
+
+# 5 scan stitching
+set scan_chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
+set scan_not_last {u_reset_sync.*}
+set port_buffer sg13g2_buf_1
+
+# Both Liberty corners for the tree and repair
+set fast_libraries [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib]
+set typical_libraries [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_typ_1p20V_25C.lib]
+set sram_instance u_tap_ram.u_sram
+set sram_clock_pin A_CLK
+
+# 6 clock tree
+# Liberty's fanout limit of 8 binds the tree as well.
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+# A buffer every 160 um built 21 levels and 2.0 ns of insertion delay at the slow corner, and
+# 450 um builds 9 levels and 1.6 ns with less skew.
+set cts_buffer_distance 450
+set cts_max_skew 0.15
+set sram_outputs A_DOUT*
+set sram_clock_ahead 0.05
+# The SRAM's inputs ask up to 0.92 ns of hold at the slow corner, and estimates before routing
+# fall short of extracted wires, so hold is repaired with 0.1 ns to spare.
+set hold_margin 0.1
+
+# 7 global route
+# Metal2 and Metal3 carry most pin access, so they keep more room in reserve than the upper
+# layers, where long wires run.
+set layer_adjustments {Metal1 0.5 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set diode_cell sg13g2_antennanp
+set antenna_margin 30
+
+# 8 detailed route
+# Decap cells break rule M1.b of the kit's deck, so the rows are filled with plain fillers only.
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rc_rules $platform/IHP_rcx_patterns.rules
+
+# Views for the top
+set views_source 8_route
+set view_corners [dict create slow $libraries typ $typical_libraries fast $fast_libraries]
+set supply_layer TopMetal1
+set blocked_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
