@@ -513,6 +513,9 @@ def overlaps(a, b):
 
 def covered(region, rects):
     """True when the union of rects covers region."""
+    # Round to the database's nanometre grid, since derived edges carry float noise
+    region = tuple(round(value, 3) for value in region)
+    rects = [tuple(round(value, 3) for value in rect) for rect in rects]
     xs = sorted({region[0], region[2], *[min(max(r[0], region[0]), region[2]) for r in rects],
                  *[min(max(r[2], region[0]), region[2]) for r in rects]})
     ys = sorted({region[1], region[3], *[min(max(r[1], region[1]), region[3]) for r in rects],
