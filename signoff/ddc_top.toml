@@ -3,7 +3,7 @@ design = "designs/ddc_top.json"
 patience = 3
 
 [files]
-synth = "build/synth/ddc_top/ddc_top.v"
+synth = "build/synth-top/ddc_top.v"
 def = "build/ddc_top/final.def"
 gds = "build/ddc_top/final.gds"
 
@@ -32,3 +32,17 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after synthesis"
+
+# The reset pin asserts asynchronously and u_reset_sync releases it in two stages
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, released through the two-stage synchronizer"
+
+# In shift mode test_mode bypasses the synchronizer, so the pin drives the resets directly
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode selects the reset pin itself as every reset, held inactive while shifting"

@@ -1,0 +1,35 @@
+# Continuous integration
+
+CI_OUT := build/ci
+
+HELP_TARGETS += ci
+
+.PHONY: ci ci-checks ci-units ci-function-top ci-function-tuner ci-flow-tuner ci-early-top
+
+# Run the groups side by side, keep going past a failure, and fail at the end
+ci:
+	@mkdir -p $(CI_OUT)
+	@echo "ci: started $$(date -u +%H:%M:%S)"
+	$(MAKE) --no-print-directory -k -j5 -O ci-checks ci-units ci-function-top ci-function-tuner ci-flow-tuner ci-early-top
+	@echo "ci: passed $$(date -u +%H:%M:%S)"
+
+# Own checks that need no layout
+ci-checks: model-test cases-check check-floorplan-selftest check-ntaps latency
+
+ci-units: unit-front unit-fir unit-config unit-power unit-top
+
+# Bench and mutants at both levels
+ci-function-top:
+	signoff run signoff/ddc_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/function-top
+
+ci-function-tuner:
+	signoff run signoff/ddc_tuner.toml --only lock,design,bench,mutants --out $(CI_OUT)/function-tuner
+
+# Tuner through global placement, its equivalence, floorplan and early sign-off
+ci-flow-tuner: place-tuner
+	$(MAKE) --no-print-directory equiv-tuner check-floorplan-tuner
+	signoff run signoff/ddc_tuner.toml --early build/ddc_tuner/4_place.def --out $(CI_OUT)/early-tuner
+
+# Top constraints on its synthesized netlist
+ci-early-top: synth-top
+	signoff run signoff/ddc_top.toml --early build/synth-top/ddc_top.v --out $(CI_OUT)/early-top
