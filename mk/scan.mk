@@ -1,0 +1,29 @@
+# Scan shift and reset X-checks on the layout netlists
+
+SCAN_BUILD ?= build/scan
+SCAN_TUNER_NETLIST ?= build/ddc_tuner/final.v
+SCAN_TOP_NETLIST ?= build/ddc_top/final.v
+SCAN_ENV = SIM=$(SIM) SCAN_BUILD=$(SCAN_BUILD)
+
+HELP_TARGETS += scan-shift-tuner scan-shift-top xcheck-tuner xcheck-top xcheck-rtl
+
+.PHONY: scan-shift-tuner scan-shift-top xcheck-tuner xcheck-top xcheck-rtl
+
+# The netlists are never made from here, so a missing one fails the check
+scan-shift-tuner:
+	@$(SCAN_ENV) scripts/scan_shift.sh tuner $(SCAN_TUNER_NETLIST)
+
+scan-shift-top:
+	@$(SCAN_ENV) scripts/scan_shift.sh top $(SCAN_TOP_NETLIST) $(SCAN_TUNER_NETLIST)
+
+xcheck-tuner:
+	@$(SCAN_ENV) scripts/reset_xcheck.sh tuner $(SCAN_TUNER_NETLIST)
+
+xcheck-top:
+	@$(SCAN_ENV) scripts/reset_xcheck.sh top $(SCAN_TOP_NETLIST) $(SCAN_TUNER_NETLIST)
+
+xcheck-rtl:
+	@status=0; \
+	for level in tuner top; do \
+	  $(SCAN_ENV) scripts/reset_xcheck.sh $$level rtl || status=1; \
+	done; exit $$status
