@@ -281,7 +281,7 @@ def case_agc(rng):
     count = 3000
     centres = [15.0, 33.0, 52.0, 78.0]
     offsets = [0.40e6, -0.55e6, 0.25e6, -0.30e6]
-    amplitudes = [1200, 60, 300, 500]
+    amplitudes = [1200, 60, 300, 150]
     tones = [(centre * 1e6 + offset, amplitude)
              for centre, offset, amplitude in zip(centres, offsets, amplitudes)]
     scene = Scene("agc", start, noise_tones(rng, count, tones, 0.6), start + count)
@@ -306,6 +306,15 @@ def case_agc(rng):
     powers = [output_power(word) for word in tail]
     targets[2] = round(sum(powers) / len(powers))
     plan[2] = plan[2][:4] + ((targets[2], steps[2], 0),)
+
+    # put channel 3's gain next to a mantissa step, so that the lowest bits of its estimate
+    # reach the output (with averaging 0 the estimate is that of the sample's own power)
+    levels = [model.log2_estimate(i * i + q * q)
+              for i, q in plan_probe.raw[3][start // 10 + 10:(start + count) // 10 - 2]]
+    targets[3] = max(range(34816 - 512, 34816 + 512),
+                     key=lambda target: sum((target - level) // 128 != (target - level + 2) // 128
+                                            for level in levels))
+    plan[3] = plan[3][:4] + ((targets[3], steps[3], 0),)
     scene.segment(setup_channels(scene, plan, averaging))
     scene.build()
 
@@ -501,7 +510,12 @@ def case_headers(rng):
     scene.enabled = 0xF
     plan = [(channel + 8, random_taps(rng, 3000), mhz(18.0 + 17 * channel), 0, fixed(-300 * channel))
             for channel in range(4)]
-    scene.segment(setup_channels(scene, plan))
+    words = setup_channels(scene, plan)
+
+    # a sync word in the place of the command word starts the packet again
+    words += [model.SYNC] + model.packet(0, model.REG_PHASE, [0x2222])
+    scene.write(0, model.REG_PHASE, 0x2222)
+    scene.segment(words)
 
     # load a decoy set that a wrongly taken select would pick up
     decoy = []
@@ -534,6 +548,41 @@ def case_headers(rng):
     return [scene]
 
 
+# Full-scale pattern that drives the second halfband of a tuner at 0 Hz into saturation
+HB2_BURST = ((-1, 1), (1, 1), (1, -1), (-1, -1), (1, 1), (1, 1), (-1, -1), (-1, -1),
+             (1, 1), (1, 1), (1, 1), (1, 1), (1, -1), (-1, -1), (1, 1), (1, 1),
+             (-1, -1), (-1, -1), (-1, 1), (1, 1), (-1, -1), (1, -1), (1, -1), (1, -1))
+
+
+def full_scale(sign):
+    return 2047 if sign > 0 else -2048
+
+
+def hb2_burst(pairs, offset):
+    """Lay the pattern and its negative from an even offset, for both saturation limits"""
+    for polarity, base in ((1, offset), (-1, offset + 2 * len(HB2_BURST))):
+        for index, (first, second) in enumerate(HB2_BURST):
+            pairs[base + index] = (True, full_scale(polarity * first), full_scale(polarity * second))
+
+
+def hb2_peaks(stream, count):
+    """Largest and smallest second halfband sum of a tuner at 0 Hz, before saturation"""
+    tuner = model.Tuner(NTAPS)
+    high = low = 0
+    for number in range(count):
+        valid, s0, s1 = stream.pair(number)
+        tuner.step_pair(valid, s0 & 0xFFF, s1 & 0xFFF)
+        if tuner.pair % 2:
+            continue
+        window = [value[0] for value in tuner.halfband1]
+        acc = model.HB2_CENTRE * window[9]
+        for position, tap in enumerate(model.HB2_TAPS):
+            acc += tap * (window[8 - 2 * position] + window[10 + 2 * position])
+        high = max(high, (acc + 512) >> 10)
+        low = min(low, (acc + 512) >> 10)
+    return high, low
+
+
 def case_reset(rng):
     """Epoch 0 is cut by a reset in mid-packet, epoch 1 starts from the reset values"""
     start = 1200
@@ -541,9 +590,22 @@ def case_reset(rng):
     tones = [(21.0e6, 500), (52.0e6, 400)]
     first = Scene("reset0", start, noise_tones(rng, count, tones, 250.0), start + count)
     first.enabled = 0xF
+
+    # leave no register at its reset value, so that a register the reset misses shows later
     plan = [(channel + 12, random_taps(rng, 3000), mhz(21.0 + 11 * channel), 0x800, fixed(150 * channel))
             for channel in range(4)]
-    first.segment(setup_channels(first, plan))
+    plan[0] = plan[0][:4] + ((30000, 9, fixed_gain(0)),)
+
+    # channel 2 takes a fixed gain below the range, which clamps
+    plan[2] = plan[2][:4] + (fixed(-0x7000),)
+    words = setup_channels(first, plan, [7, 5, 6, 3])
+
+    # set 0 as well, so that a four-state simulator reads known taps from it after the reset
+    early = set_words(random_taps(rng, 3000))
+    words += model.packet(model.TARGET_ALL, 0, early)
+    for offset, word in enumerate(early):
+        first.write("all", offset, word)
+    first.segment(words)
 
     # the head of a packet to dropped addresses, then the rest that the reset cuts off
     head = model.packet(model.TARGET_ALL, 0x405, [rng.getrandbits(32) for _ in range(3)])
@@ -558,27 +620,56 @@ def case_reset(rng):
     rest += [model.command_word(model.TARGET_ALL, model.REG_TAP_SET, 1), 13]
     first.segment(rest)
 
-    # after the reset: taps, frequency, set and enable again, phase and channel 3's gain left at reset
-    second = Scene("reset1", start, noise_tones(rng, 800, tones, 250.0), start + 800)
+    # after the reset a tone near 0 Hz for tuner 0 and a saturating burst
+    length = 800
+    pairs = noise_tones(rng, length, tones + [(0.4e6, 150)], 250.0)
+    hb2_burst(pairs, 400)
+    second = Scene("reset1", start, pairs, start + length)
     second.enabled = 0xF
-    words = []
-    for channel in range(4):
+    high, low = hb2_peaks(second.stream, start + length)
+    if high <= 131071 or low >= -131072:
+        raise RuntimeError("reset1: the burst does not saturate the second halfband (%d, %d)" % (high, low))
+
+    # Enable every channel first, ahead of its taps, so that the earliest outputs are delivered
+    # and show any window entry that kept a sample across the reset. The window is zero after
+    # the reset, so these outputs are zero whatever set 0 holds.
+    words = model.packet(model.TARGET_ALL, model.REG_ENABLE, [1])
+    second.write("all", model.REG_ENABLE, 1)
+    common = set_words(lowpass_taps("lp3m2"))
+    words += model.packet(model.TARGET_ALL, 0, common)
+    for offset, word in enumerate(common):
+        second.write("all", offset, word)
+
+    # rest of set 0 and its neighbours in every set bit, written after it
+    tail = [rng.getrandbits(32) for _ in range(32 - SET_WORDS)]
+    words += model.packet(model.TARGET_ALL, SET_WORDS, tail)
+    for offset, word in enumerate(tail):
+        second.write("all", SET_WORDS + offset, word)
+    for bit in range(5):
+        data = set_words(random_taps(rng, 3000))
+        words += model.packet(model.TARGET_ALL, 32 << bit, data)
+        for offset, word in enumerate(data):
+            second.write("all", (32 << bit) + offset, word)
+
+    # tuner 0 and channel 0 stay at their reset values, the others get taps, frequency and set again
+    for channel in range(1, 4):
         data = set_words(random_taps(rng, 3000))
         words += model.packet(channel, 32 * (channel + 12), data)
         for offset, word in enumerate(data):
             second.write(channel, 32 * (channel + 12) + offset, word)
         words += model.packet(channel, model.REG_FREQ, [mhz(21.0 + 11 * channel)])
-        words += model.packet(channel, model.REG_TAP_SET, [channel + 12, 0, 1])
+        words += model.packet(channel, model.REG_TAP_SET, [channel + 12, 2])
         second.write(channel, model.REG_FREQ, mhz(21.0 + 11 * channel))
         second.write(channel, model.REG_TAP_SET, channel + 12)
-        second.write(channel, model.REG_ENABLE, 1)
+        second.write(channel, model.REG_AVERAGING, 2)
+
+    # gains high enough that a stale window shows in every channel
     top = []
-    for channel in range(3):
-        top += [34816, 4, fixed_gain(-200 * channel), 0]
-        second.write("top", 4 * channel + 2, fixed_gain(-200 * channel))
-    words += model.packet(model.TARGET_TOP, 0, top)
-    words += model.packet(model.TARGET_ALL, model.REG_AVERAGING, [2])
-    second.write("all", model.REG_AVERAGING, 2)
+    for channel in range(1, 4):
+        setting = fixed_gain(300 * channel - 500)
+        top += [34816, 4, setting, 0]
+        second.write("top", 4 * channel + 2, setting)
+    words += model.packet(model.TARGET_TOP, 4, top)
     second.segment(words)
     return [first, second]
 
