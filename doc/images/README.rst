@@ -1,0 +1,13 @@
+Layout pictures
+===============
+
+The pictures in this folder are written by ``flow/common/picture.tcl`` from the
+DEF of the named stage (``make route-tuner`` writes ``build/ddc_tuner/route.png``,
+``make route-top`` writes ``build/ddc_top/route.png``) and copied here by hand
+after a run that the run records name.
+
+==========================  =====================================  ==================
+Picture                     Stage                                  Run
+==========================  =====================================  ==================
+``ddc_tuner_route.png``     routed tuner, final DEF                ``tuner_route_1``
+==========================  =====================================  ==================

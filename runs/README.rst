@@ -1,0 +1,19 @@
+Runs
+====
+
+Each row is a run that decided something. Slack figures are at the slow corner
+(setup) and the fast corner (hold) where the run reached them. Estimates rest
+on placement parasitics and ideal clocks.
+
+=================  ===============  ==============  =========  ===========  ========  ======  ================
+Run                Stage reached    Setup WNS (ns)  TNS (ns)   Hold (ns)    Overflow  DRC     Area (um2)
+=================  ===============  ==============  =========  ===========  ========  ======  ================
+tuner_synth_1      synthesis        n/a             n/a        n/a          n/a       n/a     22,205 cells
+tuner_place_1      placement        +1.046 (est.)   0          -0.553       n/a       n/a     420,074 cells
+top_place_1        placement        +1.189 (est.)   0          -0.403       n/a       n/a     162,084 cells
+tuner_route_1      GDS              +1.142          0          +0.087       0         0       562,611 with SRAM
+tuner_signoff_1    sign-off PASS    +1.391          0          +0.089       0         0       422,429 cells
+=================  ===============  ==============  =========  ===========  ========  ======  ================
+
+``signoff.csv`` holds the figures of the last whole sign-off of each level,
+written by ``signoff run ... --record``.

@@ -1,0 +1,15 @@
+name,figure,value
+ddc_tuner,bench_cycles,11700
+ddc_tuner,bench_cycles_per_sample,10
+ddc_tuner,cell_area_um2,422429
+ddc_tuner,core_area_um2,920423
+ddc_tuner,die_area_um2,947255
+ddc_tuner,excepted_endpoints,0
+ddc_tuner,exceptions,4
+ddc_tuner,hold_slack_ns,0.08917
+ddc_tuner,period_ns,9.76562
+ddc_tuner,power_mw,25.885
+ddc_tuner,setup_slack_ns,1.39102
+ddc_tuner,synth_cells,22204
+ddc_tuner,timed_endpoints,20614
+ddc_tuner,wire_length_um,1.03518e+06
