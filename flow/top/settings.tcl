@@ -71,3 +71,21 @@ set fifo_strap_offset 5.0
 set signal_layers Metal2-TopMetal1
 set place_density 0.60
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*}
+
+# Scan stitching
+# Top chain k feeds chain k mod 2 of u_tuner(k/2) through a lockup latch and comes back out
+# of it to scan_out[k]. Segments of the north tuners run up their strip, those of the south
+# tuners down.
+set scan_chains {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set tuner u_tuner[expr {$chain / 2}]
+    set bit [expr {$chain % 2}]
+    lappend scan_chains [list "scan_in\[$chain\]" "$tuner/scan_in\[$bit\]" "$tuner/scan_out\[$bit\]" \
+        "scan_out\[$chain\]" [expr {$chain < 4}]]
+}
+set scan_not_last {u_reset_sync.*}
+set lockup_latch sg13g2_dllrq_1
+set tie_high sg13g2_tiehi
+set clock_net clk
+set port_buffer sg13g2_buf_2
+set scan_band 60.0
