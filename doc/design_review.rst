@@ -9,8 +9,8 @@ a check or a flow run.
 
 The table is kept up to date as tests and runs land. Until a run has been made,
 its entry names the run as planned and is marked (planned). C1 to C3 came from
-a second pass over the revised plan, and their fix column starts with the
-outcome.
+a second pass over the revised plan, and D1 from writing the plan's
+documents. Their fix column starts with the outcome.
 
 .. list-table::
    :header-rows: 1
@@ -28,26 +28,26 @@ outcome.
      - high
      - The loop's error is now the target minus the output power, that is the
        estimate plus twice the gain. The loop still has five stages.
-     - Bench AGC run, with channels set below, at and above the target,
-       checking that each settles and that sample n + 1 uses the gain from
-       sample n (planned)
+     - Bench run ``test=agc``: channels below, at and above the target
+       settle, and every word is bit-exact with the model, in which sample
+       n + 1 uses the gain from sample n. Passes.
    * - R2
      - An output register driven by a registered copy of ``out_ready`` sent a
        word twice when ready rose and overwrote an untaken word when it fell.
      - high
      - ``out_ready`` enables the output register directly. A skid buffer
        supplies a registered ready to the framer.
-     - Bench random-ready run, each word seen exactly once and in order, plus
-       flat timing of ``out_ready`` (planned)
+     - Bench run ``test=ready``: each word once and in order, held while not
+       taken. Passes. Flat timing of ``out_ready`` (planned).
    * - R3
      - A set select that arrived between the end of a shadow bank load and
        the bank swap left later outputs computed from two tap sets.
      - high
      - The tap banks are gone. The FIR reads its taps from the SRAM, and the
        set register is sampled once per output boundary.
-     - Bench set-select run, consecutive selects at each phase of the output
-       period, every output compared with the model for a single set
-       (planned)
+     - Bench run ``test=tapsel``: 20 pairs of consecutive selects, two in
+       each phase of the output period, every output equal to the model's
+       for one set. Passes.
    * - R4
      - With both ends of the write port registered, the hub saw ``reg_ready``
        late. A falling ready lost the word in flight, and a rising ready
@@ -55,22 +55,24 @@ outcome.
      - high
      - The tuner buffers each arriving word in a queue and keeps
        ``reg_ready`` low unless every word that can be in flight fits.
-     - Bench stalled-write run, registers and taps written while the port
-       stalls, each checked once (planned)
+     - Bench run ``test=config``: taps and registers written through a
+       stalled port, checked through the outputs. Passes. The tuner's unit
+       bench also holds the queue to never overflow.
    * - R5
      - A broadcast waited for all four tuners to be ready in one cycle. Their
        ready periods could stay out of phase, and the link hung.
      - medium
      - Every tuner gets a private valid that clears once that tuner accepts
        the word. The next link word is taken after all four accepted.
-     - Bench broadcast run with one tuner stalled (planned)
+     - Bench run ``test=config``: a broadcast behind a tuner whose queue is
+       full of tap writes. Passes.
    * - R6
      - Two taps share an SRAM word, so an odd ``NTAPS`` lost a tap.
      - medium
      - ``NTAPS`` is restricted to multiples of 4 between 24 and 36, and
        elaboration rejects any other value.
-     - Elaboration check of ``NTAPS``, seen to fail on an illegal value
-       (planned)
+     - ``make check-ntaps``: elaboration stops at 30 and 40 and passes at
+       24, 32 and 36.
    * - R7
      - Round-robin service leaves the FIFOs a word apart. A long stall
        dropped different slots in different channels, their sample counts
@@ -78,9 +80,9 @@ outcome.
      - high
      - A slot is dropped in every enabled channel when any of them lacks room,
        and each gap is marked by one loss marker per channel.
-     - Bench FIFO-loss run, ``out_ready`` held low slightly longer than
-       2,560 cycles, checking equal counts and one marker per channel
-       (planned)
+     - Bench run ``test=loss``: a 2,700-cycle stall with channel 0
+       disabled, equal counts and one marker per gap in every enabled
+       channel. Passes.
    * - R8
      - A reset in the middle of a 32-word tap packet, with a one-word header
        and a short sync code, let data words pass as headers. About one such
@@ -89,8 +91,8 @@ outcome.
      - Each packet opens with a 32-bit sync word and a command word protected
        by a CRC-8. The decoder hunts for the next sync word whenever it
        leaves reset or rejects a header.
-     - Bench header/reset run, resets inside packets and single-bit header
-       errors, checking that no register or tap changes (planned)
+     - Bench runs ``test=headers`` (every bit of sync and command flipped)
+       and ``test=reset`` (reset inside a packet). Both pass.
    * - R9
      - Without a full-adder cell in the kit, eight 18x16 multiply-accumulate
        units, two tap banks and the tie cells brought the tuner to about
@@ -98,8 +100,8 @@ outcome.
      - high
      - The FIR folds its symmetric taps and reads them from the SRAM into two
        multiply-accumulate units per lane. The estimate is 20,000 cells.
-     - First synthesis, cells per unit, with ``NTAPS`` and the plan's size set
-       from it (planned)
+     - First synthesis (run ``tuner_synth_1``): 22,205 cells at ``NTAPS`` =
+       24, the nearest value. The plan's size was corrected to it.
    * - R10
      - The FIFO macros' supply pins run vertically on Metal4, parallel to
        the TopMetal1 straps, which hit them only by chance. Most stayed
@@ -107,8 +109,9 @@ outcome.
      - medium
      - Each FIFO has a local Metal5 grid with horizontal straps over its
        supply pins, tied up to TopMetal1.
-     - Top grid check on the placed top, sign-off's macro and grid checks,
-       and the Metal5 track count (planned)
+     - The top's grid and supply checks on the placed top (run
+       ``top_place_1``), with 475 of 649 Metal5 tracks free over each FIFO
+       pair. Sign-off's macro and grid checks at the top (planned).
    * - C1
      - Decimators restarted by the channel enable. A tuner with tap writes
        queued ahead of the enable applied it 9 cycles late, so its samples
@@ -118,8 +121,8 @@ outcome.
        enable. The enable acts at an output boundary and only gates
        ``iq_valid`` and ``pwr_valid``, and disabled channels take no part in
        the loss decision.
-     - Bench run that enables a channel in traffic while tap writes are
-       queued in another tuner (planned)
+     - Bench run ``test=enable``: channel 3 enabled behind a 96-word tap
+       packet to tuner 1, all channels bit-exact and aligned. Passes.
    * - C2
      - ``rst_n`` fell 0.3 ns after a clock edge during a tap write. The SRAM's
        address and control registers cleared inside its hold window (up to
@@ -128,15 +131,26 @@ outcome.
      - high
      - Fixed in the specification. Any reset leaves the whole tap SRAM
        undefined, and every set must be reloaded before it is selected.
-     - The bench reloads the taps after every reset (planned). The bench
-       cannot reach inside the design to scramble the SRAM, but sign-off's
-       gate-level simulation starts every memory from random contents
-       (planned).
+     - The bench reloads the taps after every reset before it relies on
+       them. It cannot reach inside the design to scramble the SRAM, but
+       sign-off's gate-level simulation starts every memory from random
+       contents (run ``tuner_signoff_1``, passed).
    * - C3
      - With a step of 2^-mu, a step setting of 0 put the loop's pole at -1,
        and the gain alternated between two values forever.
      - medium
      - Fixed. The step is 2^-(step+1), so a setting of 0 settles in one update
        and every setting is stable.
-     - Bench AGC run with a step of 0, and the reference model's self-test
-       (planned)
+     - Bench run ``test=agc`` with a step of 0 on channel 3, and the model's
+       self-test. Both pass.
+   * - D1
+     - The power estimator ran from reset on every FIR output, so its
+       average took in outputs computed from tap words read before any set
+       was loaded. In four-state simulation that unknown stayed in the
+       average for good, and on silicon it took up to 2^15 samples to fade.
+     - medium
+     - Fixed. The average is held at zero while the channel is disabled and
+       starts again from the first enabled sample.
+     - ``make xcheck-rtl`` and ``make xcheck-tuner``: no unknown control
+       output after reset, from unknown memories. The estimator's unit
+       bench checks the restart.
