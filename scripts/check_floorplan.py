@@ -682,7 +682,29 @@ class ChainTracer:
             return None
         if len(inputs) == 1 or (pin == "D" and ("GATE" in inputs or "GATE_N" in inputs)):
             return self.net_of.get((name, outputs[0]))
+        # An AND whose other inputs come from scan_en passes the chain in shift mode
+        others = [p for p in inputs if p != pin]
+        if macro.name.startswith("sg13g2_and") and all(
+                self.from_scan_enable(self.net_of.get((name, p))) for p in others):
+            return self.net_of.get((name, outputs[0]))
         return None
+
+    def from_scan_enable(self, net, depth=0):
+        """True when net is the scan_en port, directly or through buffers."""
+        if net is None or depth > 8:
+            return False
+        for owner, pin in self.design.nets.get(net, []):
+            if owner == "PIN":
+                if pin == "scan_en":
+                    return True
+                continue
+            macro = self.library.macro(self.design.components[owner]["master"])
+            if macro.pin_direction(pin) != "OUTPUT":
+                continue
+            if not macro.name.startswith("sg13g2_buf"):
+                return False
+            return self.from_scan_enable(self.net_of.get((owner, "A")), depth + 1)
+        return False
 
     def driver_is_tie(self, net):
         for owner, pin in self.design.nets.get(net, []):
