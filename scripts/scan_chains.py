@@ -11,6 +11,7 @@ SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 LATCH = re.compile(r"^sg13g2_dl[hl]")
 REPEATER = re.compile(r"^sg13g2_(buf|dlygate|inv)")
 INVERTER = re.compile(r"^sg13g2_inv")
+SCAN_GATE = re.compile(r"^sg13g2_and2_")
 
 
 class ChainError(Exception):
@@ -180,6 +181,8 @@ class Netlist:
         # Loads and drivers of every net, one bit a pin
         self.loads = defaultdict(list)
         self.driven = {}
+        self.drivers = {}
+        self.inputs = defaultdict(dict)
         self.output_ports = defaultdict(list)
         for cell, instance, pins in module.instances:
             child = modules.get(cell)
@@ -198,8 +201,10 @@ class Netlist:
                         is_output = pin in outputs.get(cell, ())
                     if is_output:
                         self.driven[(instance, pin_bit)] = net
+                        self.drivers[net] = (cell, instance)
                     else:
                         self.loads[net].append((cell, instance, pin_bit))
+                        self.inputs[instance][pin_bit] = net
         for name, direction in module.ports.items():
             if direction == "output":
                 for bit in bits_of(module, name):
@@ -215,6 +220,18 @@ class Netlist:
         if left != right:
             self.parent[left] = right
 
+    def comes_from(self, net, port):
+        """Whether a net is a copy of the port through buffers and pairs of inverters."""
+        target = self.find(port)
+        inverted = False
+        while net != target:
+            cell, instance = self.drivers.get(net, (None, None))
+            if cell is None or not REPEATER.match(cell) or len(self.inputs[instance]) != 1:
+                return False
+            inverted ^= bool(INVERTER.match(cell))
+            net = next(iter(self.inputs[instance].values()))
+        return not inverted
+
     def reach(self, net, inverted=False):
         """Chain steps that a net reaches through buffers and inverters."""
         found = [("port", bit, None, inverted) for bit in self.output_ports.get(net, []) if bit.startswith("scan_out[")]
@@ -228,13 +245,21 @@ class Netlist:
                 found.append(("flop", instance, None, inverted))
             elif LATCH.match(cell) and pin == "D":
                 found.append(("latch", instance, None, inverted))
+            elif SCAN_GATE.match(cell) and pin in ("A", "B"):
+                # A gate whose other input is scan_en holds a lower level's scan input low in
+                # functional mode and passes the chain in shift. Any other gate is logic.
+                other = self.inputs[instance].get("B" if pin == "A" else "A")
+                after = self.driven.get((instance, "X"))
+                if other is not None and after is not None and self.comes_from(other, "scan_en"):
+                    found.append(("gate", instance, after, inverted))
             elif cell in self.modules and pin.startswith("scan_in["):
                 found.append(("block", instance, (cell, pin), inverted))
         return found
 
 
 def trace_module(name, modules, outputs, cache):
-    """Chains of a module as {scan_in bit: (scan_out bit, flops, latches, own flops)}."""
+    """Chains of a module as {scan_in bit: (scan_out bit, flops, latches, own flops, latch names, gate names,
+    block pins)}."""
     if name in cache:
         return cache[name]
     module = modules[name]
@@ -245,6 +270,9 @@ def trace_module(name, modules, outputs, cache):
     for source in bits_of(module, "scan_in"):
         net = netlist.find(source)
         flops = latches = own = 0
+        names = []
+        gates = []
+        blocks = []
         while True:
             steps = netlist.reach(net)
             if len(steps) != 1:
@@ -254,7 +282,7 @@ def trace_module(name, modules, outputs, cache):
             if inverted:
                 raise ChainError(f"{name}: chain from {source} is inverted after {flops} flops")
             if kind == "port":
-                chains[source] = (instance, flops, latches, own)
+                chains[source] = (instance, flops, latches, own, names, gates, blocks)
                 break
             if instance in seen and kind != "block":
                 raise ChainError(f"{name}: {instance} is passed twice")
@@ -266,14 +294,20 @@ def trace_module(name, modules, outputs, cache):
             elif kind == "latch":
                 seen.add(instance)
                 latches += 1
+                names.append(instance)
                 net = netlist.driven.get((instance, "Q"))
+            elif kind == "gate":
+                seen.add(instance)
+                gates.append(instance)
+                net = block
             else:
                 cell, pin = block
                 inner = trace_module(cell, modules, outputs, cache)
-                sink, inner_flops, inner_latches, _ = inner[pin]
+                sink, inner_flops, inner_latches = inner[pin][:3]
                 if (instance, pin) in seen:
                     raise ChainError(f"{name}: {instance}/{pin} is passed twice")
                 seen.add((instance, pin))
+                blocks.append(f"{instance}/{pin}")
                 flops += inner_flops
                 latches += inner_latches
                 net = netlist.driven.get((instance, sink))
@@ -305,14 +339,15 @@ def main():
         print(f"chains: {error}")
         return 1
 
-    # One line a chain, in the order of the scan inputs
+    # One line a chain, in the order of the scan inputs, with its latches, gates and block pins or -
     for index, source in enumerate(reversed(bits_of(modules[args.top], "scan_in"))):
-        sink, flops, latches, own = chains[source]
+        sink, flops, latches, own, names, gates, blocks = chains[source]
         expected = source.replace("scan_in", "scan_out")
         if sink != expected:
             print(f"chains: {source} ends at {sink}, not at {expected}")
             return 1
-        print(f"chain {index} {source} {sink} {flops} {own} {latches}")
+        print(f"chain {index} {source} {sink} {flops} {own} {latches} {','.join(names) or '-'} "
+              f"{','.join(gates) or '-'} {','.join(blocks) or '-'}")
     return 0
 
 

@@ -18,8 +18,8 @@ fail() {
 }
 
 case $level in
-    tuner) define= ; chains=2 ;;
-    top) define=-DSCAN_TOP ; chains=8 ;;
+    tuner) define= ; chains=2 ; lockups_wanted=0 ;;
+    top) define=-DSCAN_TOP ; chains=8 ; lockups_wanted=1 ;;
     *) fail "usage: scripts/scan_shift.sh tuner|top NETLIST [TUNER_NETLIST]" ;;
 esac
 module=ddc_$level
@@ -51,12 +51,28 @@ status=0
 python3 scripts/scan_chains.py --top "$module" --cells "$CELL_MODELS/sg13g2_stdcell.v" "${netlists[@]}" \
     > "$work/chains.txt"
 trace_status=$?
-declare -a lengths own
+declare -a lengths own lockups gates passes
 if [ $trace_status -eq 0 ]; then
-    while read -r _ index source sink flops own latches; do
+    while read -r _ index source sink flops level_flops latches names gate_names blocks; do
         lengths[$index]=$flops
-        own[$index]=$own
-        echo "scan: netlist chain $index from $source to $sink has $flops flops ($own at this level) and $latches latches"
+        own[$index]=$level_flops
+        lockups[$index]=$names
+        gates[$index]=$gate_names
+        passes[$index]=$blocks
+        echo "scan: netlist chain $index from $source to $sink has $flops flops ($level_flops at this level)," \
+            "latches $names, gates $gate_names, tuner pins $blocks"
+        if [ "$latches" != "$lockups_wanted" ]; then
+            echo "scan: chain $index has $latches lockup latches, $lockups_wanted wanted"
+            status=1
+        fi
+
+        # Top chain k passes chain k mod 2 of u_tuner(k/2)
+        wanted=-
+        [ "$level" = top ] && wanted="u_tuner$((index / 2))/scan_in[$((index % 2))]"
+        if [ "$blocks" != "$wanted" ]; then
+            echo "scan: chain $index passes tuner pins $blocks, $wanted wanted"
+            status=1
+        fi
     done < <(grep '^chain ' "$work/chains.txt")
 else
     sed 's/^chains: /scan: /' "$work/chains.txt"
@@ -65,6 +81,8 @@ else
 fi
 
 # Cross-check with the trace report of the layout flow, where there is one
+# The tuner's stage reports whole chains, and the top's stage its own segment, the lockup latch,
+# the gate behind it where there is one, and the tuner pin that the chain enters.
 report=""
 for candidate in "${netlist%.v}.log" $(ls -1 "$(dirname "$netlist")"/[0-9]*_*.log 2>/dev/null | sort -rV); do
     if [ -s "$candidate" ] && grep -q '^scan: traced ' "$candidate"; then
@@ -73,19 +91,42 @@ for candidate in "${netlist%.v}.log" $(ls -1 "$(dirname "$netlist")"/[0-9]*_*.lo
     fi
 done
 if [ -n "$report" ]; then
-    while read -r source flops; do
-        index=${source#scan_in[}
-        index=${index%]}
-        if [ -z "${lengths[$index]:-}" ]; then
+    checked=0
+    while read -r index flops lockup gate block; do
+        checked=$((checked + 1))
+        if [ -z "${lengths[$index]:-}" ] && [ -n "$lockup" ]; then
+            echo "scan: chain $index has no length, since $report gives only its $flops top flops"
+        elif [ -z "${lengths[$index]:-}" ]; then
             lengths[$index]=$flops
             echo "scan: chain $index takes $flops flops from $report"
         elif [ "${lengths[$index]}" = "$flops" ] || [ "${own[$index]}" = "$flops" ]; then
-            echo "scan: chain $index agrees with $report ($flops flops)"
+            echo "scan: chain $index agrees with $report ($flops flops${lockup:+, $lockup $gate $block})"
         else
             echo "scan: chain $index has ${lengths[$index]} flops in the netlist but $flops in $report"
             status=1
         fi
-    done < <(sed -n 's/^scan: traced \(scan_in\[[0-9]*\]\) to scan_out\[[0-9]*\] through \([0-9]*\) flops.*/\1 \2/p' "$report")
+        if [ -n "$lockup" ] && [ -n "${lockups[$index]:-}" ] && [ "${lockups[$index]}" != "$lockup" ]; then
+            echo "scan: chain $index passes ${lockups[$index]} in the netlist but $lockup in $report"
+            status=1
+        fi
+        if [ -n "$gate" ] && [ -n "${gates[$index]:-}" ] && [ "${gates[$index]}" != "$gate" ]; then
+            echo "scan: chain $index passes gate ${gates[$index]} in the netlist but $gate in $report"
+            status=1
+        fi
+        if [ -n "$block" ] && [ -n "${passes[$index]:-}" ] && [ "${passes[$index]}" != "$block" ]; then
+            echo "scan: chain $index enters ${passes[$index]} in the netlist but $block in $report"
+            status=1
+        fi
+    done < <(sed -n \
+        -e 's/^scan: traced scan_in\[\([0-9]*\)\] to scan_out\[[0-9]*\] through \([0-9]*\) flops.*/\1 \2/p' \
+        -e 's/^scan: traced scan_in\[\([0-9]*\)\] through \([0-9]*\) flops and \([^ ]*\) to \([^ ,]*\), .*/\1 \2 \3 - \4/p' \
+        -e 's/^scan: traced scan_in\[\([0-9]*\)\] through \([0-9]*\) flops, \([^ ]*\) and \([^ ]*\) to \([^ ,]*\), .*/\1 \2 \3 \4 \5/p' \
+        "$report")
+    lines=$(grep -c '^scan: traced ' "$report")
+    if [ "$checked" -ne "$lines" ] || [ "$checked" -ne "$chains" ]; then
+        echo "scan: $checked of $lines trace lines in $report were understood, $chains chains wanted"
+        status=1
+    fi
 else
     echo "scan: no trace report of the flow beside $netlist"
 fi
