@@ -33,6 +33,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after synthesis"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where each top scan segment passes into a tuner's chain, open while clk is low, reset tied off"
+
 # The reset pin asserts asynchronously and u_reset_sync releases it in two stages
 [[crossing]]
 scheme = "reset"

@@ -53,7 +53,9 @@ set halo [ord::microns_to_dbu $macro_halo]
 
 # Guide the edge units
 # The sample pin registers are held beside the keep-out and the framer and decoder beside
-# the east pins. The regions bind only the units' own cells.
+# the east pins. The regions bind only the units' own cells. The east region starts some way
+# clear of FIFO pair B, because the framer's read multiplexer, packed against the mouth of the
+# pair's band, left global routing short of tracks there.
 proc guide_region {name boxes pattern} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
@@ -78,7 +80,7 @@ guide_region sample_input [list \
     [list [$keep xMax] [expr {$spine_y0 + $halo}] [expr {$pair_a_x1 - $halo}] [expr {$spine_y1 - $halo}]]] \
     {^u_sample_input\.}
 guide_region east_edge [list \
-    [list [expr {$pair_b_x1 + $halo}] [expr {$spine_y0 + $halo}] [$die xMax] [expr {$spine_y1 - $halo}]]] \
+    [list [expr {$pair_b_x1 + [ord::microns_to_dbu $east_region_gap]}] [expr {$spine_y0 + $halo}] [$die xMax] [expr {$spine_y1 - $halo}]]] \
     {^u_(framer|decoder)\.}
 
 # Spread the cells

@@ -70,12 +70,14 @@ set fifo_strap_offset 5.0
 # Placement
 set signal_layers Metal2-TopMetal1
 set place_density 0.60
+set east_region_gap 34.0
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*}
 
 # Scan stitching
 # Top chain k feeds chain k mod 2 of u_tuner(k/2) through a lockup latch and comes back out
 # of it to scan_out[k]. Segments of the north tuners run up their strip, those of the south
-# tuners down.
+# tuners down. An AND gate with scan_en holds each tuner's scan_in low in functional mode,
+# where the RTL ties it low, so that the stitched netlist can be proved against the RTL as it is.
 set scan_chains {}
 for {set chain 0} {$chain < 8} {incr chain} {
     set tuner u_tuner[expr {$chain / 2}]
@@ -85,7 +87,54 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 set scan_not_last {u_reset_sync.*}
 set lockup_latch sg13g2_dllrq_1
+set lockup_gate sg13g2_and2_1
 set tie_high sg13g2_tiehi
 set clock_net clk
 set port_buffer sg13g2_buf_2
-set scan_band 60.0
+set tuner_reset_pins {u_tuner0/rst_n u_tuner1/rst_n u_tuner2/rst_n u_tuner3/rst_n}
+set reset_branch_buffer sg13g2_buf_4
+
+# Both corners for the tree and repair
+set fast_libraries [list \
+    $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $sram_dir/lib/${fifo_master}_fast_1p32V_m55C.lib]
+if {$tuner_lib ne ""} {
+    lappend fast_libraries [regsub {_slow\.lib$} $tuner_lib _fast.lib]
+}
+set modes [list func constraints/ddc_top.func.sdc shift constraints/ddc_top.shift.sdc]
+set corners [list slow $libraries fast $fast_libraries]
+set scenes {func_slow func_fast shift_slow shift_fast}
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the tree as well.
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 450
+set cts_max_skew 0.15
+set tuner_clock_pin clk
+set tuner_clock_delay sg13g2_buf_2
+set tuner_advance_tolerance 0.1
+set fifo_srams {u_fifo0.u_fifo_ram.u_sram u_fifo1.u_fifo_ram.u_sram u_fifo2.u_fifo_ram.u_sram u_fifo3.u_fifo_ram.u_sram}
+set fifo_read_clock B_CLK
+set fifo_read_outputs B_DOUT*
+set fifo_clock_ahead 0.05
+# The FIFO inputs ask up to 0.92 ns of hold at the slow corner and 0.36 ns at the fast one, and
+# estimates before routing fall short of extracted wires, so hold is repaired with 0.1 ns to spare.
+set hold_margin 0.1
+# The tuner's port budgets are those that its views were written with.
+set tuner_budget_sdc [file join [file dirname $tuner_lib] views.sdc]
+
+# Global route
+# Metal2 keeps room for pin access. The spine's buses funnel into the mouth of FIFO pair B's
+# band, where 0.65 on Metal2, 0.5 on Metal3 and 0.15 above left 244 tracks short, so the layers
+# that carry them go unreduced. The top's wires fill less than a fifth of any layer.
+set layer_adjustments {Metal2 0.5 Metal3 0.0 Metal4 0.15 Metal5 0.0 TopMetal1 0.0}
+set diode_cell sg13g2_antennanp
+set diode_offset 6.0
+set antenna_margin 30
+set repair_margin 20
+
+# Detailed route
+# Decap cells break rule M1.b of the kit's deck, so the rows are filled with plain fillers only.
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rc_rules $platform_dir/IHP_rcx_patterns.rules

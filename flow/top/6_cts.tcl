@@ -1,0 +1,88 @@
+# ddc_top clock tree and timing repair
+
+source flow/common/stage.tcl
+source flow/common/timing.tcl
+source flow/common/blocks.tcl
+source flow/top/settings.tcl
+
+open_stage $build_dir 5_stitch $libraries
+foreach library $fast_libraries {
+    read_liberty $library
+}
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use_cells
+
+# The scan gates hold every tuner's scan_in low in functional mode, where the tuner's views
+# were timed with scan_en at 0 and never read it, so the timer's note on tied model pins is
+# silenced (STA-3793).
+suppress_message STA 3793
+
+# Time both modes at the slow and fast corners
+set failures [read_modes $modes $corners]
+if {[llength $failures]} {
+    error "constraints are not clean:\n[join $failures \n]"
+}
+
+# Build the tree
+# The tree builder reads each tuner's insertion delay from its view and brings the tuner's
+# clock pin in that much ahead of the top's registers.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance \
+    -max_skew $cts_max_skew
+report_cts -out_file $build_dir/reports/6_cts.tree.txt
+
+# Budget the ports from the tree's mean arrival
+set failures [reread_modes $modes]
+if {[llength $failures]} {
+    error "constraints are not clean after the tree:\n[join $failures \n]"
+}
+estimate_parasitics -placement
+report_scenes $scenes $build_dir/reports/6_cts.tree_timing.txt cts
+
+# Bring each tuner's advance to the midpoint of its own insertion delay
+# The tree builder advances the pin by the latest register's arrival inside the tuner, which
+# clocks the tuner's registers on average 0.1 to 0.2 ns before the hub's at the slow corner.
+set tuners {u_tuner0 u_tuner1 u_tuner2 u_tuner3}
+set tuner_views [dict create func_slow $tuner_lib func_fast [lindex $fast_libraries end]]
+set miss [report_block_advances $tuners $tuner_clock_pin $tuner_views $build_dir/reports/6_cts.tuner_advance_tree.txt]
+stage_log [format "tuner clock pins within %.3f ns of their advance after the tree" $miss]
+foreach tuner $tuners {
+    delay_block_clock $tuner $tuner_clock_pin $tuner_lib func_slow $tuner_clock_delay
+}
+
+# Clock each FIFO SRAM ahead of the registers that capture its read data
+# The tree hangs the read clock pin on a leaf like any register's. It is moved up the tree,
+# which also eases hold at the SRAM's inputs.
+foreach sram $fifo_srams {
+    advance_macro_clock $sram $fifo_read_clock $fifo_read_outputs $scenes $fifo_clock_ahead $cts_cluster_size
+}
+
+# Repair setup, then hold with a margin for the FIFO inputs
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+report_design_area
+foreach scene {func_slow func_fast} {
+    report_clock_latency -scenes $scene > $build_dir/reports/6_cts.$scene.latency.txt
+    report_clock_skew -scenes $scene > $build_dir/reports/6_cts.$scene.skew.txt
+}
+report_scenes $scenes $build_dir/reports/6_cts.timing.txt cts
+foreach scene $scenes {
+    report_worst_paths $scene max 10 $build_dir/reports/6_cts.$scene.setup.txt
+    report_worst_paths $scene min 10 $build_dir/reports/6_cts.$scene.hold.txt
+}
+set miss [report_block_advances $tuners $tuner_clock_pin $tuner_views $build_dir/reports/6_cts.tuner_advance.txt]
+stage_log [format "tuner clock pins within %.3f ns of their advance after repair" $miss]
+set_mode func
+set margin [check_block_budgets $tuners [block_budgets $tuner_budget_sdc] func_slow func_fast \
+    [get_property [get_clocks clk] period] $build_dir/reports/6_cts.tuner_budgets.txt]
+stage_log [format "tuner ports within their budgets by %.3f ns at least" $margin]
+
+save_stage $build_dir 6_cts

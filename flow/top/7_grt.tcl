@@ -1,0 +1,95 @@
+# ddc_top global route
+
+source flow/common/stage.tcl
+source flow/common/timing.tcl
+source flow/common/blocks.tcl
+source flow/top/settings.tcl
+
+open_stage $build_dir 6_cts $libraries
+foreach library $fast_libraries {
+    read_liberty $library
+}
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# The scan gates hold every tuner's scan_in low in functional mode, where the tuner's views
+# were timed with scan_en at 0 and never read it, so the timer's note on tied model pins is
+# silenced (STA-3793).
+suppress_message STA 3793
+
+# Time both modes at both corners behind the tree
+set failures [read_modes $modes $corners]
+lappend failures {*}[reread_modes $modes]
+if {[llength $failures]} {
+    error "constraints are not clean:\n[join $failures \n]"
+}
+
+# Protect the nets across the tuner boundary
+# The tuner's abstract has no antenna areas, so neither global routing nor the antenna check
+# knows the gates inside it or the gates that it drives. Each such net gets a diode first.
+set tuners {u_tuner0 u_tuner1 u_tuner2 u_tuner3}
+set diodes [protect_block_pins $tuners $diode_cell $diode_offset]
+global_connect
+detailed_placement
+check_placement -verbose
+stage_log "$diodes antenna diodes at the tuner boundary"
+
+# Route
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $build_dir/reports/7_grt.congestion.txt -verbose
+estimate_parasitics -global_routing
+report_scenes $scenes $build_dir/reports/7_grt.routed_timing.txt grt
+
+# Repair on the routed wires
+# Sign-off extracts with 12% more capacitance at the slow corner than the flow's nominal rules,
+# so slew and load keep a fifth of each limit in hand.
+repair_design -case_ports -slew_margin $repair_margin -cap_margin $repair_margin
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+
+# Repair antennas
+set repaired [repair_antennas $diode_cell -ratio_margin $antenna_margin]
+stage_log "[llength $repaired] antenna diodes from repair"
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+
+# Repair hold again
+# The diodes and the new routes cost short paths some of their hold margin.
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+set antennas [check_antennas -report_file $build_dir/reports/7_grt.antenna.txt]
+stage_log "$antennas antenna violations left"
+
+# Report
+estimate_parasitics -global_routing
+report_design_area
+foreach scene {func_slow func_fast} {
+    report_clock_latency -scenes $scene > $build_dir/reports/7_grt.$scene.latency.txt
+    report_clock_skew -scenes $scene > $build_dir/reports/7_grt.$scene.skew.txt
+    report_worst_paths $scene max 10 $build_dir/reports/7_grt.$scene.setup.txt
+    report_worst_paths $scene min 10 $build_dir/reports/7_grt.$scene.hold.txt
+}
+report_check_types -violators -max_slew -max_capacitance -max_fanout > $build_dir/reports/7_grt.limits.txt
+report_scenes $scenes $build_dir/reports/7_grt.timing.txt grt
+set tuner_views [dict create func_slow $tuner_lib func_fast [lindex $fast_libraries end]]
+set miss [report_block_advances $tuners $tuner_clock_pin $tuner_views $build_dir/reports/7_grt.tuner_advance.txt]
+stage_log [format "tuner clock pins within %.3f ns of their advance" $miss]
+set_mode func
+set margin [check_block_budgets $tuners [block_budgets $tuner_budget_sdc] func_slow func_fast \
+    [get_property [get_clocks clk] period] $build_dir/reports/7_grt.tuner_budgets.txt]
+stage_log [format "tuner ports within their budgets by %.3f ns at least" $margin]
+
+save_stage $build_dir 7_grt
+write_guides $build_dir/7_grt.guide
