@@ -518,3 +518,12 @@ because the hub's tuner-facing registers double as the requantizer's holding
 registers and the FIFO controllers are small. The planned size of the top is
 corrected to 6,900 cells, so the whole design holds about 95,700 cells. No
 logic was added or removed to reach either figure.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``9d3070f`` (the RTL of ``rtl/`` as that commit
+left it). Both levels reached GDS and a whole sign-off run with it, and no
+report, review or failing test called for a further RTL change. From the freeze
+on, an RTL change needs a reason from a report, a review or a failing test,
+named in its commit, and sign-off's coverage check runs on every landing.

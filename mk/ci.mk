@@ -18,12 +18,12 @@ ci-checks: model-test cases-check check-floorplan-selftest check-ntaps latency
 
 ci-units: unit-front unit-fir unit-config unit-power unit-top
 
-# Bench and mutants at both levels
+# Bench, mutants and coverage at both levels
 ci-function-top:
-	signoff run signoff/ddc_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/function-top
+	signoff run signoff/ddc_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function-top
 
 ci-function-tuner:
-	signoff run signoff/ddc_tuner.toml --only lock,design,bench,mutants --out $(CI_OUT)/function-tuner
+	signoff run signoff/ddc_tuner.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function-tuner
 
 # Tuner through global placement, its equivalence, floorplan and early sign-off
 ci-flow-tuner: place-tuner
