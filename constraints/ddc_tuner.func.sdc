@@ -30,12 +30,18 @@ set outside [at_mean_arrival clk]
 # Sample input
 set sample_inputs [get_ports {smp_data[*] smp_valid}]
 set_input_delay {*}$outside -max 3.906 $sample_inputs
-set_input_delay {*}$outside -min 0.1 $sample_inputs
+# Rebudget: the hub's sample registers sit next to the tuner pins, so their data arrives 0.02 ns
+# after the mean clock arrival at the earliest
+set_input_delay {*}$outside -min 0.02 $sample_inputs
 
 # Register writes
-set write_inputs [get_ports {reg_valid reg_addr[*] reg_wdata[*]}]
+# Rebudget: address and data reload from the hub in every cycle and reach the pins with no margin
+# for hold, while the valid keeps its first budget
+set write_inputs [get_ports {reg_addr[*] reg_wdata[*]}]
 set_input_delay {*}$outside -max 3.906 $write_inputs
-set_input_delay {*}$outside -min 0.1 $write_inputs
+set_input_delay {*}$outside -min 0.0 $write_inputs
+set_input_delay {*}$outside -max 3.906 [get_ports reg_valid]
+set_input_delay {*}$outside -min 0.1 [get_ports reg_valid]
 set_output_delay {*}$outside -max 3.906 [get_ports reg_ready]
 set_output_delay {*}$outside -min 0.0 [get_ports reg_ready]
 
@@ -47,12 +53,18 @@ set_output_delay {*}$outside -min 0.0 $channel_outputs
 # Reset
 # The top drives rst_n from its own reset synchronizer on clk, so the pin keeps an ordinary
 # budget and its recovery and removal checks at u_reset_sync.
-set_input_delay {*}$outside -max 3.906 [get_ports rst_n]
+# Rebudget: the top's reset tree reaches the four tuners within 3.27 ns, and the margin differed by
+# 1.1 ns between instances at the first budget
+set_input_delay {*}$outside -max 3.27 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.1 [get_ports rst_n]
 
 # Scan and test ports
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max 3.906 $test_inputs
 set_input_delay {*}$outside -min 0.1 $test_inputs
-set_output_delay {*}$outside -max 3.906 [get_ports {scan_out[*]}]
+# Rebudget: scan_in comes from the top's lockup latch, which opens half a period after the edge, and
+# scan_out goes straight to a chip pin, so both take more of the period outside
+set_input_delay {*}$outside -max 5.61 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.1 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 6.58 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

@@ -29,13 +29,15 @@ set outside [at_mean_arrival clk]
 
 # Sample input
 set sample_inputs [get_ports {smp_data[*] smp_valid}]
+# Rebudget: the hub's sample registers sit next to the tuner pins and reach them with no margin
 set_input_delay {*}$outside -max 16.0 $sample_inputs
-set_input_delay {*}$outside -min 0.1 $sample_inputs
+set_input_delay {*}$outside -min 0.0 $sample_inputs
 
 # Register writes
 set write_inputs [get_ports {reg_valid reg_addr[*] reg_wdata[*]}]
+# Rebudget: the hub's write registers reach the pins with no margin for hold
 set_input_delay {*}$outside -max 16.0 $write_inputs
-set_input_delay {*}$outside -min 0.1 $write_inputs
+set_input_delay {*}$outside -min 0.0 $write_inputs
 set_output_delay {*}$outside -max 16.0 [get_ports reg_ready]
 set_output_delay {*}$outside -min 0.0 [get_ports reg_ready]
 
@@ -51,8 +53,11 @@ set_input_delay {*}$outside -max 16.0 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.1 [get_ports rst_n]
 
 # Scan and test ports
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max 16.0 $test_inputs
 set_input_delay {*}$outside -min 0.1 $test_inputs
+# Rebudget: scan_in comes from the top's lockup latch, which opens half a period after the edge
+set_input_delay {*}$outside -max 22.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.1 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 16.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

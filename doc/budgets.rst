@@ -49,20 +49,26 @@ Budgets
 Both modes use the driver ``sg13g2_buf_4`` on every input, the clock included,
 and the load below on every port.
 
+The table gives the budgets after the one rebudget, which the rebudget
+record explains port by port. Every other port keeps the first budget.
+
 ==========================================  ==========================  ===========================  =========  ======================================================
 Port group                                  Input delay max / min (ns)  Output delay max / min (ns)  Load (pF)  Reason
 ==========================================  ==========================  ===========================  =========  ======================================================
-``smp_data``, ``smp_valid``                 3.906 / 0.1                                              0.114      sample bus from a hub register
-``reg_valid``, ``reg_addr``, ``reg_wdata``  3.906 / 0.1                                              0.114      write port from the hub
+``smp_data``, ``smp_valid``                 3.906 / 0.02                                             0.114      sample bus from a hub register
+``reg_valid``                               3.906 / 0.1                                              0.114      write port from the hub
+``reg_addr``, ``reg_wdata``                 3.906 / 0.0                                              0.114      write port from the hub, reloaded every cycle
 ``reg_ready``                                                           3.906 / 0.0                  0.114      into the hub's copy of ``reg_ready``
 ``iq_*``, ``pwr_*``                                                     3.906 / 0.0                  0.114      into the hub registers of the requantizer and AGC loop
-``rst_n``                                   3.906 / 0.1                                              0.114      from the top's reset synchronizer on ``clk``
-``scan_en``, ``test_mode``, ``scan_in``     3.906 / 0.1                                              0.114      from top registers or pins
-``scan_out``                                                            3.906 / 0.0                  0.114      into the top's next chain segment
+``rst_n``                                   3.27 / 0.1                                               0.114      from the top's reset synchronizer on ``clk``
+``scan_en``, ``test_mode``                  3.906 / 0.1                                              0.114      from top pins
+``scan_in``                                 5.61 / 0.1                                               0.114      from the top's lockup latch, half a period late
+``scan_out``                                                            6.58 / 0.0                   0.114      straight to the chip's ``scan_out`` pin
 ==========================================  ==========================  ===========================  =========  ======================================================
 
-The maximum delays are 40% of the functional period (9.765625 ns). In the shift
-mode (40 ns) they are 16 ns, with the same minimum delays and loads.
+The first budget gave every port 40% of the functional period (9.765625 ns)
+outside. In the shift mode (40 ns) the maximum delays are 16 ns, except
+``scan_in`` at 22.0 ns, and the sample and write inputs have a minimum of 0 ns.
 
 The minimum input delay of 0.1 ns is the hub register's clock-to-output at the
 fast corner with a light load, and the wire's delay is left out. The minimum

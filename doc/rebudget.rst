@@ -38,9 +38,11 @@ flat figure over every bit and instance plus 0.3 ns, rounded up to 0.01 ns. The
 new minimum delay is the least flat hold figure less 0.05 ns, rounded down to
 0.01 ns, and it never rises above the first budget's minimum. The 0.3 ns cover
 the top's later repairs, such as hold buffers on the hub's side of a port, and
-the difference between the kit's cell library, which the flat timing reads, and
-the platform's copy of an earlier revision, which sign-off reads. On the
-tuner's closest internal path the two differ by 0.32 ns.
+the difference between the kit's cell library, which the first flat run read,
+and the platform's copy of an earlier revision, which sign-off reads. On the
+tuner's closest internal path the two differ by 0.32 ns. From the rebudget on,
+the tuner's flow and the flat timing read the platform's copy, as sign-off and
+the top do.
 
 Before a new value is proposed, the tuner's own slack on that port's paths is
 checked against it. A larger outside share takes the difference from the
@@ -87,7 +89,21 @@ The hold margins of ``pwr_data`` (22 ps) and ``iq_q`` (45 ps) against their 0 ns
 minimum are the next. The widest setup spread of the groups that stay is
 0.63 ns, on ``pwr_valid``.
 
-The shift constraints are not part of this rebudget. There ``scan_in`` arrives
-20.42 ns after the mean clock arrival against its 16 ns budget, for the same
-half-period reason, and the hub inputs miss their 0.1 ns minimum as in the
-functional mode.
+The shift constraints moved in the same rebudget, for the same reasons.
+``scan_in`` arrives 20.42 ns after the mean clock arrival against its first
+budget of 16 ns, so its maximum input delay is now 22.0 ns. The sample and
+write inputs take a minimum input delay of 0 ns in place of 0.1 ns, since the
+hub registers reach the pins as early in that mode as in the functional one.
+
+============================================  ==============  ==============  ==========================================
+Port group (shift)                            First max /     New max /       Reason
+                                              min (ns)        min (ns)
+============================================  ==============  ==============  ==========================================
+``scan_in``                                   16.0 / 0.1      22.0 / 0.1      lockup latch half a shift period late
+``smp_data``, ``smp_valid``, ``reg_valid``,   16.0 / 0.1      16.0 / 0.0      hub registers next to the pins
+``reg_addr``, ``reg_wdata``
+============================================  ==============  ==============  ==========================================
+
+With the new budgets the tuner was rebuilt from its floorplan, signed off again
+and its views written again, and then the top was rebuilt and signed off with
+them. The budget table after that run is the one in the budget table document.

@@ -27,12 +27,45 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after synthesis"
 
-# Port budgets of the partition, derived from the top floorplan
+# Port budgets of the partition, derived from the top floorplan and rebudgeted once from the first
+# flat timing; named entries come ahead of the general ones, since the first match binds
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.1, 3.27]
+driver = "sg13g2_buf_4"
+load_ff = 114
+against = "mean"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.1, 5.61]
+driver = "sg13g2_buf_4"
+load_ff = 114
+against = "mean"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 6.58]
+driver = "sg13g2_buf_4"
+load_ff = 114
+against = "mean"
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.1, 3.906]
 output_ns = [0.0, 3.906]
+driver = "sg13g2_buf_4"
+load_ff = 114
+against = "mean"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.1, 22.0]
 driver = "sg13g2_buf_4"
 load_ff = 114
 against = "mean"

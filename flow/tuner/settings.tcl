@@ -10,8 +10,9 @@ set lefs [list \
     $platform/lef/sg13g2_tech.lef \
     $platform/lef/sg13g2_stdcell.lef \
     $kit/sg13g2_sram/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef]
+# The platform's copy of the cell libraries is the one that sign-off and the top read
 set libraries [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib]
 set rc_settings $platform/setRC.tcl
 set func_sdc constraints/ddc_tuner.func.sdc
@@ -57,10 +58,10 @@ set port_buffer sg13g2_buf_1
 
 # Both Liberty corners for the tree and repair
 set fast_libraries [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib]
 set typical_libraries [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_typ_1p20V_25C.lib]
 set sram_instance u_tap_ram.u_sram
 set sram_clock_pin A_CLK
