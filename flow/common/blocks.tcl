@@ -333,3 +333,33 @@ proc protect_block_pins {instances diode_master offset} {
     }
     return $count
 }
+
+# Delay the top's side of each block input that arrives earlier than the block's minimum budget
+# plus margin at the fast scene, by one delay cell right before the block pin. The block's Liberty
+# view times only its own hold, so repair_timing leaves the budget to this step. Returns the pins.
+proc pad_block_inputs {instances budgets fast margin delay_cell} {
+    set fast_mean [mean_clock_arrival clk $fast]
+    set padded {}
+    foreach instance $instances {
+        foreach pin [get_pins $instance/*] {
+            if {[get_property $pin direction] ne "input" || [sta::is_clock $pin]} continue
+            set name [get_property $pin name]
+            set limit_min ""
+            dict for {pattern limits} $budgets {
+                if {[string match [string map {[ \\[ ] \\]} $pattern] $name] && [dict exists $limits min]} {
+                    set limit_min [dict get $limits min]
+                }
+            }
+            if {$limit_min eq ""} continue
+            set early [pin_times $pin $fast min]
+            if {![llength $early]} continue
+            set used_min [expr {[lindex $early 0] - $fast_mean}]
+            if {$used_min - $limit_min >= $margin} continue
+            set index [llength $padded]
+            insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
+                -buffer_name budget_delay_$index -net_name budget_delay_net_$index
+            lappend padded [get_full_name $pin]
+        }
+    }
+    return $padded
+}

@@ -63,6 +63,12 @@ foreach sram $fifo_srams {
 # Repair setup, then hold with a margin for the FIFO inputs
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# Pad tuner inputs that the hub reaches sooner than the tuner's minimum budget allows
+set_mode func
+set padded [pad_block_inputs $tuners [block_budgets $tuner_budget_sdc] func_fast $budget_hold_margin \
+    $budget_delay_cell]
+stage_log "[llength $padded] tuner inputs padded to their minimum budget"
 detailed_placement
 check_placement -verbose
 
