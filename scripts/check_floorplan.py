@@ -762,9 +762,10 @@ class ChainTracer:
         visited = set()
         while True:
             stops = self.next_stops(net)
-            if stops == {("port", end)}:
-                return flops, blocks
             chain_stops = [stop for stop in stops if stop[0] in ("flop", "block")]
+            # The last flop of a chain may also drive a functional output of its own
+            if ("port", end) in stops and not chain_stops:
+                return flops, blocks
             ports = [stop[1] for stop in stops if stop[0] == "port" and stop[1].startswith("scan_out")]
             if ports and chain_stops:
                 raise CheckError(f"chain {index} forks after {len(flops)} flops")
