@@ -337,6 +337,7 @@ proc protect_block_pins {instances diode_master offset} {
 # Delay the top's side of each block input that arrives earlier than the block's minimum budget
 # plus margin at the fast scene, by one delay cell right before the block pin. The block's Liberty
 # view times only its own hold, so repair_timing leaves the budget to this step. Returns the pins.
+set ::budget_delay_count 0
 proc pad_block_inputs {instances budgets fast margin delay_cell} {
     set fast_mean [mean_clock_arrival clk $fast]
     set padded {}
@@ -355,7 +356,7 @@ proc pad_block_inputs {instances budgets fast margin delay_cell} {
             if {![llength $early]} continue
             set used_min [expr {[lindex $early 0] - $fast_mean}]
             if {$used_min - $limit_min >= $margin} continue
-            set index [llength $padded]
+            set index [incr ::budget_delay_count]
             insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
                 -buffer_name budget_delay_$index -net_name budget_delay_net_$index
             lappend padded [get_full_name $pin]

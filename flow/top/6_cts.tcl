@@ -65,10 +65,17 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 
 # Pad tuner inputs that the hub reaches sooner than the tuner's minimum budget allows
+# One delay cell adds about 0.06 ns at the fast corner, so a pin that is still short after a round
+# gets another, for three rounds at most.
 set_mode func
-set padded [pad_block_inputs $tuners [block_budgets $tuner_budget_sdc] func_fast $budget_hold_margin \
-    $budget_delay_cell]
-stage_log "[llength $padded] tuner inputs padded to their minimum budget"
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set padded [pad_block_inputs $tuners [block_budgets $tuner_budget_sdc] func_fast \
+        $budget_hold_margin $budget_delay_cell]
+    stage_log "round $round: [llength $padded] tuner inputs padded to their minimum budget"
+    if {![llength $padded]} break
+    detailed_placement
+}
 detailed_placement
 check_placement -verbose
 

@@ -121,10 +121,10 @@ set fifo_clock_ahead 0.05
 # The FIFO inputs ask up to 0.92 ns of hold at the slow corner and 0.36 ns at the fast one, and
 # estimates before routing fall short of extracted wires, so hold is repaired with 0.1 ns to spare.
 set hold_margin 0.1
-# The flat timing counts a tuner budget from the tuners' own mean clock arrival, which lies up to
-# 0.04 ns from the top's at the fast corner, and routing moves early arrivals by a few tens of ps,
-# so the padding keeps 0.1 ns beyond the budget.
-set budget_hold_margin 0.1
+# The flat timing counts a tuner budget from the tuners' own mean clock arrival, which came out
+# up to 0.08 ns later than the top registers' mean that this stage counts from at the fast
+# corner, with sign-off's minimum-RC extraction, so the padding keeps 0.2 ns beyond the budget.
+set budget_hold_margin 0.2
 set budget_delay_cell sg13g2_dlygate4sd1_1
 # The tuner's port budgets are those that its views were written with.
 set tuner_budget_sdc [file join [file dirname $tuner_lib] views.sdc]
