@@ -5,15 +5,24 @@ Each row is a run that decided something. Slack figures are at the slow corner
 (setup) and the fast corner (hold) where the run reached them. Estimates rest
 on placement parasitics and ideal clocks.
 
-=================  ===============  ==============  =========  ===========  ========  ======  ================
+=================  ===============  ==============  =========  ===========  ========  ======  ====================
 Run                Stage reached    Setup WNS (ns)  TNS (ns)   Hold (ns)    Overflow  DRC     Area (um2)
-=================  ===============  ==============  =========  ===========  ========  ======  ================
+=================  ===============  ==============  =========  ===========  ========  ======  ====================
 tuner_synth_1      synthesis        n/a             n/a        n/a          n/a       n/a     22,205 cells
-tuner_place_1      placement        +1.046 (est.)   0          -0.553       n/a       n/a     420,074 cells
-top_place_1        placement        +1.189 (est.)   0          -0.403       n/a       n/a     162,084 cells
+tuner_place_1      placement        +1.046 (est.)   0          -0.553       n/a       n/a     420,074
+top_place_1        placement        +1.189 (est.)   0          -0.403       n/a       n/a     162,084
 tuner_route_1      GDS              +1.142          0          +0.087       0         0       562,611 with SRAM
-tuner_signoff_1    sign-off PASS    +1.391          0          +0.089       0         0       422,429 cells
-=================  ===============  ==============  =========  ===========  ========  ======  ================
+tuner_signoff_1    sign-off PASS    +1.391          0          +0.089       0         0       422,429
+top_route_1        GDS              +1.711          0          +0.042       0         0       see record
+top_route_2        GDS              +1.646          0          +0.078       0         0       185,499
+top_route_3        sign-off PASS    +1.547          0          +0.075       0         0       185,499
+rebudget_1         both levels      flat +1.003     0          flat +0.058  0         0       see record
+tuner_signoff_2    sign-off PASS    +1.004          0          +0.079       0         0       421,480
+top_signoff_2      sign-off PASS    +1.786          0          +0.059       0         0       190,145
+=================  ===============  ==============  =========  ===========  ========  ======  ====================
+
+Areas are cell areas without fillers, except where marked. Hold at placement
+is before any repair.
 
 ``signoff.csv`` holds the figures of the last whole sign-off of each level,
 written by ``signoff run ... --record``.
