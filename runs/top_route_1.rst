@@ -35,12 +35,9 @@ into ``u_tuner(k/2)/scan_in[k mod 2]``, and from the tuner's ``scan_out`` to
 another chain's source.
 
 The RTL ties the tuners' scan inputs low, and the proof treats the tuners as
-boxes, so the stitched netlist itself differs from the RTL at exactly those
-eight box pins::
-
-    Found difference for PO: u_tuner0.scan_in[0] (index 0)
-    diagnosis: points that differ ... (8): u_tuner0.scan_in[1], u_tuner0.scan_in[0], ...
-    Verdict: NOT-EQUIVALENT (exit 1)
+boxes, so the equivalence check found the stitched netlist different from the
+RTL at exactly those eight box pins (the excerpt of its log is in the tool
+notes, section "Log excerpts").
 
 With ``scan_en`` at 0 a tuner never reads ``scan_in``, which the tuner's own
 proof covers. The stage therefore writes a copy of the netlist with those pins
