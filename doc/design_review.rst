@@ -38,7 +38,8 @@ documents. Their fix column starts with the outcome.
      - ``out_ready`` enables the output register directly. A skid buffer
        supplies a registered ready to the framer.
      - Bench run ``test=ready``: each word once and in order, held while not
-       taken. Passes. Flat timing of ``out_ready`` (planned).
+       taken. Passes. Flat timing of the ``out_ready`` path to the output
+       register: +2.154 ns setup, +0.181 ns hold (run ``rebudget_1``).
    * - R3
      - A set select that arrived between the end of a shadow bank load and
        the bank swap left later outputs computed from two tap sets.
@@ -111,7 +112,8 @@ documents. Their fix column starts with the outcome.
        supply pins, tied up to TopMetal1.
      - The top's grid and supply checks on the placed top (run
        ``top_place_1``), with 475 of 649 Metal5 tracks free over each FIFO
-       pair. Sign-off's macro and grid checks at the top (planned).
+       pair, and sign-off's macro and grid checks at the top (run
+       ``top_signoff_2``, passed).
    * - C1
      - Decimators restarted by the channel enable. A tuner with tap writes
        queued ahead of the enable applied it 9 cycles late, so its samples

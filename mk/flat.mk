@@ -84,7 +84,10 @@ flat-timing: flat-runs
 		sed -n "s/^hold_wns \(-\{0,1\}[0-9.]*\)$$/FIGURE flat_hold_slack_$${mode}_ns \1/p" $(FLAT_BUILD)/$${mode}_fast.rpt; \
 		sed -n "s/^boundary_setup_wns /boundary_setup_slack_$${mode}_ns /p" $(FLAT_BUILD)/$${mode}_slow.rpt; \
 		sed -n "s/^boundary_hold_wns /boundary_hold_slack_$${mode}_ns /p" $(FLAT_BUILD)/$${mode}_fast.rpt; \
-	done; } > $(FLAT_BUILD)/summary.txt
+	done; \
+	sed -n "s/^out_ready_setup_slack /out_ready_setup_slack_func_ns /p" $(FLAT_BUILD)/func_slow.rpt; \
+	sed -n "s/^out_ready_hold_slack /out_ready_hold_slack_func_ns /p" $(FLAT_BUILD)/func_fast.rpt; \
+	} > $(FLAT_BUILD)/summary.txt
 	@test $$(grep -c '^FIGURE ' $(FLAT_BUILD)/summary.txt) = 4 \
 		|| { echo "flat: a figure is missing from $(FLAT_BUILD)/summary.txt"; rm -f $(FLAT_BUILD)/summary.txt; exit 1; }
 	@cat $(FLAT_BUILD)/summary.txt

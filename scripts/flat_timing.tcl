@@ -333,6 +333,17 @@ dict for {key worst} $boundary_worst {
     set report [open $report_file a]
 }
 
+# Time the demodulator's ready, which loads the output register directly
+# Shift mode holds every scan flop on its chain input, so only the functional mode has the path.
+if {$::env(FLAT_MODE) eq "func"} {
+    set ready_end [lindex [find_timing_paths -path_delay $side -from [get_ports out_ready] -sort_by_slack] 0]
+    if {$ready_end eq ""} {
+        error "flat: no $side path starts at out_ready"
+    }
+    puts $report [format "out_ready_%s_slack %.4f %s" [expr {$side eq "max" ? "setup" : "hold"}] \
+        [get_property $ready_end slack] [get_full_name [get_property $ready_end endpoint]]]
+}
+
 # Show the worst paths of the design in full
 puts $report "\nWorst 3 $side paths in full"
 close $report
