@@ -19,7 +19,7 @@ top_route_3        sign-off PASS    +1.547          0          +0.075       0   
 rebudget_1         both levels      flat +1.003     0          flat +0.058  0         0       see record
 tuner_signoff_2    sign-off PASS    +1.004          0          +0.079       0         0       421,480
 top_signoff_2      sign-off PASS    +1.786          0          +0.059       0         0       190,145
-release_1          both PASS        as signoff_2    0          as signoff_2 0         0       clean rebuild
+release_1          both PASS        as run 2        0          as run 2     0         0       clean rebuild
 =================  ===============  ==============  =========  ===========  ========  ======  ====================
 
 Areas are cell areas without fillers, except where marked. Hold at placement
