@@ -173,16 +173,16 @@ Top registers
 Top registers are written with target 5. Channel k uses addresses
 ``4k`` to ``4k + 3``.
 
-=========  ======  ===========  =====  =================================================
-Address    Name    Bits         Reset  Meaning
-=========  ======  ===========  =====  =================================================
-4k + 0     target  [15:0]       34816  AGC target: log2 of I^2 + Q^2 after the gain, at
-                                       the 20-bit scale, in units of 1/1024
-4k + 1     step    [3:0]        4      AGC step: the loop adds the error times 2^-(step+1)
-4k + 2     gain    [16], [15:0] 0, 0   bit 16 selects the fixed gain in bits 15:0 (two's
-                                       complement, log2 amplitude in units of 1/1024)
-4k + 3     --                          none
-=========  ======  ===========  =====  =================================================
+=========  ======  ============  =====  =================================================
+Address    Name    Bits          Reset  Meaning
+=========  ======  ============  =====  =================================================
+4k + 0     target  [15:0]        34816  AGC target: log2 of I^2 + Q^2 after the gain, at
+                                        the 20-bit scale, in units of 1/1024
+4k + 1     step    [3:0]         4      AGC step: the loop adds the error times 2^-(step+1)
+4k + 2     gain    [16], [15:0]  0, 0   bit 16 selects the fixed gain in bits 15:0 (two's
+                                        complement, log2 amplitude in units of 1/1024)
+4k + 3     --                           none
+=========  ======  ============  =====  =================================================
 
 The reset target (34816, that is 34 x 1024) puts the RMS magnitude of a steady
 channel's output, the square root of I^2 + Q^2, at 8192, which is 12 dB below
