@@ -243,6 +243,10 @@ Broadcast against a stalled tuner              Each tuner takes the word exactly
 Tuner write queue full                         ``reg_ready`` is low, the hub holds the word,
                                                and ``cfg_ready`` falls. No word is lost.
 Register write and tap write in one packet     They apply in packet order.
+Top register write behind queued tuner words   The top write applies when the decoder takes it,
+                                               which can be before earlier words reach a
+                                               stalled tuner (the order across targets is
+                                               free).
 A FIFO full at a sample slot                   The slot is dropped in every enabled channel,
                                                then one marker per channel (see "Loss and
                                                ordering").
