@@ -26,8 +26,11 @@ ci-function-tuner:
 	signoff run signoff/ddc_tuner.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function-tuner
 
 # Tuner through global placement, its equivalence, floorplan and early sign-off
+# The equivalence proof reads the stitched netlist, so the chains are checked on that stage too.
 ci-flow-tuner: place-tuner
-	$(MAKE) --no-print-directory equiv-tuner check-floorplan-tuner
+	$(MAKE) --no-print-directory equiv-tuner
+	$(MAKE) --no-print-directory check-floorplan-tuner FLOORPLAN_TUNER_DEF=build/ddc_tuner/5_stitch.def \
+		FLOORPLAN_OPTIONS=--chains
 	signoff run signoff/ddc_tuner.toml --early build/ddc_tuner/4_place.def --out $(CI_OUT)/early-tuner
 
 # Top constraints on its synthesized netlist
