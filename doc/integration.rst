@@ -83,11 +83,10 @@ one packet apply in order, and a tuner whose write queue is full lowers
 words take longer than register words, because they wait for free SRAM cycles.
 
 The data path runs from reset, and an enable takes effect at the next output
-boundary of that channel. The power estimator averages from reset as well,
-including outputs computed before the taps were loaded. Its estimate forgets
-that history with its time constant (2^K samples for an averaging setting of
-K), so allow a few time constants before you rely on the AGC, or load the taps
-first and write the other registers while the average settles.
+boundary of that channel. The power estimator holds its average at zero while
+the channel is disabled and starts from the first enabled sample, so the AGC
+needs a few of the estimator's time constants (2^K samples for an averaging
+setting of K) after the enable before its gain settles.
 
 To change a channel's filter in operation, load the new taps into an unused set
 and then select it. A write into the set in use can mix old and new taps in one
@@ -134,24 +133,28 @@ their order and length. In the RTL ``scan_out`` is tied low.
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed databases of both levels and
-writes them to ``build/handoff/``.
+``make handoff`` collects the views of the routed and signed-off levels in
+``build/handoff/``.
 
 =========  =====================================================================
 View       Content
 =========  =====================================================================
-GDS        layout of ``ddc_top`` with the tuners and all eight SRAMs merged in
-LEF        abstract of ``ddc_top``, with outline, pins, obstructions and the
-           TopMetal2 supply straps
-Liberty    timing model of ``ddc_top`` at the slow and fast corners
+GDS        ``ddc_top`` with the tuner as a cell, the same flattened, and
+           ``ddc_tuner`` alone, each with its SRAMs merged in
+LEF        abstract of ``ddc_tuner``, with outline, pins and obstructions
+Liberty    timing models of ``ddc_tuner`` at the slow, typical and fast corners
 netlist    Verilog of ``ddc_top`` and ``ddc_tuner`` after scan insertion and
            routing
-SPEF       extracted parasitics of both levels at each corner
+SPEF       extracted parasitics of both levels, the router's nominal extraction
+           and sign-off's extraction at the slow and fast corners
 SDC        constraints of both levels, one file for each mode
+reports    the tuner's budget table, the rebudget record and the flat timing
+           reports of both modes and corners
 =========  =====================================================================
 
-The Liberty model covers the paths through the block's ports. For a flat timing
-run of the chip, use the netlist, SPEF and SDC together instead.
+For a flat timing run of the chip, read the top's netlist with the tuner's
+netlist in all four instances, and each level's SPEF, the tuner's by instance
+path. The tuner's Liberty models cover only the paths through its ports.
 
 What has been run and measured so far, and whether the block is signed off,
 stands in the results table of the README.

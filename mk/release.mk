@@ -41,6 +41,9 @@ handoff: gds-top gds-top-flat views-tuner
 	cp build/ddc_tuner/final.v $(HANDOFF)/netlist/ddc_tuner.v
 	cp build/ddc_top/final.spef $(HANDOFF)/spef/ddc_top.spef
 	cp build/ddc_tuner/final.spef $(HANDOFF)/spef/ddc_tuner.spef
+	for level in ddc_top ddc_tuner; do for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+		cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/spef/$${level}_$$corner.spef; \
+	done; done
 	cp constraints/*.sdc $(HANDOFF)/sdc/
 	cp doc/budget_table.rst doc/rebudget.rst $(HANDOFF)/reports/
 	if [ -d build/flat ]; then cp build/flat/*.rpt build/flat/summary.txt $(HANDOFF)/reports/; fi
