@@ -328,8 +328,10 @@ tap SRAM's read path has little margin (see "Timing budgets").
 Floorplan
 ---------
 
-These figures rest on the size estimate below, and are redone from the first
-synthesis.
+The derivations below start from the size estimate that came before the RTL.
+The floorplan scripts apply the same rules to the netlist that enters
+placement, so the outlines as built follow from the first synthesis, and each
+subsection ends with them (runs ``tuner_route_1`` and ``top_place_1``).
 
 Tuner
 ~~~~~
@@ -351,6 +353,11 @@ area minus the SRAM and its halo.
   7.56 um (2 rows) from the south and north edges. The outline is therefore
   1,356.96 x 721.98 um.
 * The utilization comes to 415,000 / (952,400 - 155,600) = 52.1%.
+
+As built, with ``NTAPS`` = 24, the netlist entering placement holds 397,651 um2
+of cells with 3,393 scan flip-flops. The same rules give a core of
+1,323.36 x 695.52 um, an outline of 1,332.96 x 710.64 um and a starting
+utilization of 52.1%.
 
 The width is a multiple of the 0.48 um site and the height a multiple of the
 3.78 um row, which is also 9 horizontal tracks of 0.42 um. Mirrored copies
@@ -392,6 +399,12 @@ Instance       Quadrant  Orientation  Origin (um)
 ``u_tuner3``   SE        R180         (1,410.72, 11.34)
 =============  ========  ===========  =========================
 
+As built, the tuner's outline of 1,332.96 x 710.64 um gives a die of
+2,766.72 x 1,844.64 um, a channel of 20.16 um between the tuners of a row and
+a spine of 400.68 um, with the keep-out at y = 797.32 to 1,047.32 um. The
+origins in the table move with the outline, and the floorplan document gives
+the placed positions.
+
 With these orientations every tuner's pin cluster faces the spine at the die's
 centre. The four clusters lie between x = 980 and 1,821 um.
 
@@ -431,7 +444,8 @@ uses Metal2 through TopMetal1.
 Buses along the spine must pass over the FIFOs on Metal5, since the macros
 obstruct the layers below. Over a pair the macros are 273.94 um high, which is
 652 tracks of 0.42 um. The macro grids take an estimated 30% of these and leave
-about 456 tracks for the roughly 135 wires that cross the pair. The band and
+about 456 tracks for the roughly 135 wires that cross the pair. As built, the
+count is 649 tracks, of which the straps take 174 (27%) and leave 475. The band and
 the gaps beside a pair are open on every layer.
 
 The specification's static IR-drop limit of 3% per rail is shared between the
