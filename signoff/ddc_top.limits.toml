@@ -65,3 +65,8 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 10.01
+
+[[goal]]
+figure = "die_area_um2"
+min = 5103000
+max = 5104500

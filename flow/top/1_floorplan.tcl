@@ -53,15 +53,15 @@ if {![on_grid $tuner_width $site_width] || ![on_grid $tuner_height $row_height]}
 }
 stage_log "tuner outline $tuner_width x $tuner_height"
 
-# Size the die
-# Two tuner rows and the spine set the height, and the ratio sets the width. The height grows
-# only if two tuners and their channel would not fit across.
-set die_height [snap_up [expr {2 * $tuner_height + $spine_height + 2 * $edge_margin}] $row_height]
-set width_needed [expr {2 * $tuner_width + $tuner_channel + 2 * $edge_margin}]
-if {$aspect_ratio * $die_height < $width_needed} {
-    set die_height [snap_up [expr {$width_needed / $aspect_ratio}] $row_height]
+# Check the frozen die against the tuners
+# Two tuner rows and the spine must fit the height, and two tuners and their channel the width.
+if {![on_grid $die_width $site_width] || ![on_grid $die_height $row_height]} {
+    error "die $die_width x $die_height is not a multiple of $site_width x $row_height"
 }
-set die_width [snap_down [expr {$aspect_ratio * $die_height}] $site_width]
+if {2 * $tuner_height + $spine_height + 2 * $edge_margin > $die_height + 1e-6
+    || 2 * $tuner_width + $tuner_channel + 2 * $edge_margin > $die_width + 1e-6} {
+    error "die $die_width x $die_height does not hold the tuners, the spine and the margins"
+}
 set center_x [expr {$die_width / 2}]
 set center_y [expr {$die_height / 2}]
 stage_log "die $die_width x $die_height"

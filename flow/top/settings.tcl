@@ -22,11 +22,14 @@ proc stage_log {text} {
 }
 
 # Floorplan
+# The die is frozen at what two tuner rows, the spine and the 1.5 to 1 ratio gave. The plan
+# derives it.
+set die_width 2766.72
+set die_height 1844.64
 set site_name CoreSite
 set site_width 0.48
 set row_height 3.78
-set aspect_ratio 1.5
-set tuner_planned {1380.0 725.0}
+set tuner_planned {1332.96 710.64}
 set spine_height 400.0
 set tuner_channel 20.0
 set channel_limit 40.0

@@ -50,16 +50,17 @@ set ties [expr {($flops + $tie_fanout - 1) / $tie_fanout}]
 set cell_area [expr {$cell_area + $ties * [$tie getWidth] * [$tie getHeight] / double($micron) ** 2}]
 puts [format "floorplan: %.0f um2 of cells with %d scan flops and %d tie cells" $cell_area $flops $ties]
 
-# Size the core
-# The SRAM sits in the north-east corner, so its halo lies on its west and south sides only.
-set sram_area [expr {($sram_width + $sram_halo) * ($sram_height + $sram_halo)}]
-set core_area [expr {$cell_area / $utilization + $sram_area}]
-set core_width [expr {round(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
+# Take the frozen outline
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
 set core_right [expr {$core_margin_x + $core_width}]
 set core_top [expr {$core_margin_y + $core_height}]
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
+    || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+    error "core $core_width x $core_height um is off the site and row grid"
+}
+# The SRAM sits in the north-east corner, so its halo lies on its west and south sides only.
+set sram_area [expr {($sram_width + $sram_halo) * ($sram_height + $sram_halo)}]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site $site \

@@ -19,8 +19,9 @@ set func_sdc constraints/ddc_tuner.func.sdc
 set shift_sdc constraints/ddc_tuner.shift.sdc
 
 # 1 floorplan
-set utilization 0.52
-set aspect [expr {725.0 / 1380.0}]
+# The outline is frozen at what a starting utilization of 52% gave. The plan derives it.
+set die_width 1332.96
+set die_height 710.64
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
