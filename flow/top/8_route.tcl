@@ -4,6 +4,7 @@ source flow/common/stage.tcl
 source flow/common/scan_levels.tcl
 source flow/common/timing.tcl
 source flow/common/blocks.tcl
+source flow/common/decap.tcl
 source flow/top/settings.tcl
 
 open_stage $build_dir 7_grt $libraries
@@ -13,8 +14,10 @@ foreach library $fast_libraries {
 source $platform_dir/setRC.tcl
 
 # Fill the rows
-# Fillers go in ahead of detailed routing, so that the router checks its wires against them.
-filler_placement $filler_cells
+# Decaps and fillers go in ahead of detailed routing, so that the router checks its wires
+# against them.
+place_decaps $decap_cells $filler_cells
+report_decaps $decap_cells $decap_reach $decap_tile $macro_halo $build_dir/reports/8_route.decap.txt
 check_placement -verbose
 global_connect
 
@@ -32,7 +35,7 @@ trace_scan_segments $scan_chains $lockup_latch $lockup_gate $scan_enable
 
 # Save the layout before extraction, which drops the router's patches
 save_stage $build_dir 8_route
-write_verilog -remove_cells $filler_cells $build_dir/final.v
+write_verilog -remove_cells [concat $decap_cells $filler_cells] $build_dir/final.v
 file copy -force $build_dir/8_route.def $build_dir/final.def
 
 # Time the extracted layout

@@ -3,6 +3,7 @@
 source flow/common/stage.tcl
 source flow/common/scan.tcl
 source flow/common/timing.tcl
+source flow/common/decap.tcl
 source flow/tuner/settings.tcl
 
 open_stage $build 7_grt $libraries
@@ -12,8 +13,10 @@ foreach library $fast_libraries {
 source $rc_settings
 
 # Fill the rows
-# Fillers go in ahead of detailed routing, so that the router checks its wires against them.
-filler_placement $filler_cells
+# Decaps and fillers go in ahead of detailed routing, so that the router checks its wires
+# against them.
+place_decaps $decap_cells $filler_cells
+report_decaps $decap_cells $decap_reach $decap_tile $sram_halo $build/8_route.decap.rpt
 check_placement -verbose
 global_connect
 
@@ -30,7 +33,7 @@ trace_scan_chains $scan_chains
 
 # Save the layout before extraction, which drops the router's patches
 save_stage $build 8_route
-write_verilog -remove_cells $filler_cells $build/final.v
+write_verilog -remove_cells [concat $decap_cells $filler_cells] $build/final.v
 write_verilog -remove_cells $filler_cells -include_pwr_gnd $build/final.pg.v
 file copy -force $build/8_route.def $build/final.def
 

@@ -89,8 +89,11 @@ set diode_cell sg13g2_antennanp
 set antenna_margin 30
 
 # 8 detailed route
-# Decap cells break rule M1.b of the kit's deck, so the rows are filled with plain fillers only.
-set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Decap cells take every gap that holds one, and narrow fillers the rest.
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set filler_cells {sg13g2_fill_2 sg13g2_fill_1}
+set decap_reach 10.0
+set decap_tile 50.0
 set rc_rules $platform/IHP_rcx_patterns.rules
 
 # Views for the top
