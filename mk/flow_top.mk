@@ -92,8 +92,8 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/4_place.odb flow/common/picture.tcl
 # Layout after placement
 TOP_TIMING := flow/common/timing.tcl flow/common/netlist.tcl flow/common/blocks.tcl
 TOP_SDC := constraints/ddc_top.func.sdc constraints/ddc_top.shift.sdc
-TOP_VIEWS := $(TUNER_LEF) $(wildcard build/ddc_tuner/ddc_tuner_slow.lib build/ddc_tuner/ddc_tuner_fast.lib \
-	build/ddc_tuner/views.sdc)
+TOP_VIEWS := $(TUNER_LEF) $(wildcard build/ddc_tuner/ddc_tuner_slow.lib build/ddc_tuner/ddc_tuner_fast.lib) \
+	constraints/ddc_tuner.func.sdc
 TOP_ROUTE_THREADS ?= 8
 
 HELP_TARGETS += stitch-top cts-top grt-top route-top gds-top gds-top-flat equiv-top equiv-top-final \

@@ -138,13 +138,18 @@ $(TUNER_BUILD)/final.gds: $(TUNER_BUILD)/gds.stamp
 gds-tuner: $(TUNER_BUILD)/final.gds
 
 # Abstract and timing views, each in a session of its own
-TUNER_VIEWS := lef slow typ fast
-TUNER_LIBS := $(foreach corner,slow typ fast,$(TUNER_BUILD)/ddc_tuner_$(corner).lib)
-TUNER_VIEW_FILES := $(TUNER_BUILD)/ddc_tuner.lef $(TUNER_LIBS)
+# The set for both modes is the one that the top's layout and sign-off read, and the sets of
+# each mode go into the hand-off.
+TUNER_CORNERS := slow typ fast
+TUNER_MODE_VIEWS := $(foreach mode,func shift,$(foreach corner,$(TUNER_CORNERS),$(mode)_$(corner)))
+TUNER_VIEWS := lef $(foreach corner,$(TUNER_CORNERS),both_$(corner)) $(TUNER_MODE_VIEWS)
+TUNER_LIBS := $(foreach corner,$(TUNER_CORNERS),$(TUNER_BUILD)/ddc_tuner_$(corner).lib)
+TUNER_MODE_LIBS := $(foreach view,$(TUNER_MODE_VIEWS),$(TUNER_BUILD)/ddc_tuner_$(view).lib)
+TUNER_VIEW_FILES := $(TUNER_BUILD)/ddc_tuner.lef $(TUNER_LIBS) $(TUNER_MODE_LIBS)
 
 $(TUNER_BUILD)/views.%.stamp: content-check
 	@$(STAMP) $@ $(TUNER_BUILD)/8_route.odb $(TUNER_BUILD)/final.spef flow/tuner/views.tcl $(TUNER_COMMON) \
-		constraints/ddc_tuner.func.sdc
+		$(TUNER_SDC)
 
 $(foreach view,$(TUNER_VIEWS),$(TUNER_BUILD)/views.$(view).stamp): $(TUNER_BUILD)/final.spef
 
@@ -154,7 +159,10 @@ tuner_view = VIEW=$(1) THREADS=$(THREADS) $(PNR) flow/tuner/views.tcl $(TUNER_BU
 $(TUNER_BUILD)/ddc_tuner.lef: $(TUNER_BUILD)/views.lef.stamp
 	$(call tuner_view,lef)
 
-$(TUNER_LIBS): $(TUNER_BUILD)/ddc_tuner_%.lib: $(TUNER_BUILD)/views.%.stamp
+$(TUNER_LIBS): $(TUNER_BUILD)/ddc_tuner_%.lib: $(TUNER_BUILD)/views.both_%.stamp
+	$(call tuner_view,both_$*)
+
+$(TUNER_MODE_LIBS): $(TUNER_BUILD)/ddc_tuner_%.lib: $(TUNER_BUILD)/views.%.stamp
 	$(call tuner_view,$*)
 
 views-tuner: $(TUNER_VIEW_FILES) $(TUNER_BUILD)/final.v $(TUNER_BUILD)/final.spef

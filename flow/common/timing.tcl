@@ -166,3 +166,24 @@ proc advance_macro_clock {instance clock_pin outputs scenes margin max_fanout} {
         remove_dead_net $old
     }
 }
+
+# Worst path through each of the given pins in one scene, a line each with its slack, start and
+# end, into a file. A pin with no path is listed as such, and counted in the result.
+proc report_pin_paths {pins scene delay file} {
+    set handle [open $file w]
+    puts $handle [format "%-24s %8s  %-48s %s" pin slack start end]
+    set untimed 0
+    foreach pin $pins {
+        set path_ends [find_timing_paths -through $pin -path_delay $delay -scenes $scene -group_path_count 1]
+        if {![llength $path_ends]} {
+            puts $handle [format "%-24s %8s" [get_full_name $pin] none]
+            incr untimed
+            continue
+        }
+        set path_end [lindex $path_ends 0]
+        puts $handle [format "%-24s %8.3f  %-48s %s" [get_full_name $pin] [get_property $path_end slack] \
+            [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+    }
+    close $handle
+    return $untimed
+}

@@ -74,9 +74,8 @@ foreach chain $scan_chains {
 split_block_pins $tuner_reset_pins $reset_branch_buffer tuner_reset_branch
 
 # Repair the new nets and legalize
-# The scan gates hold every tuner's scan_in low in functional mode, where the tuner's views
-# were timed with scan_en at 0 and never read it, so the timer's note on tied model pins is
-# silenced (STA-3793).
+# In functional mode the scan gates hold every tuner's scan_in low, where the tuner's chains
+# are idle, so the timer's note on tied model pins is silenced (STA-3793).
 suppress_message STA 3793
 set failures [read_modes $modes [list slow $libraries]]
 if {[llength $failures]} {

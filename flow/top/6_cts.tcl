@@ -13,9 +13,8 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
 
-# The scan gates hold every tuner's scan_in low in functional mode, where the tuner's views
-# were timed with scan_en at 0 and never read it, so the timer's note on tied model pins is
-# silenced (STA-3793).
+# In functional mode the scan gates hold every tuner's scan_in low, where the tuner's chains
+# are idle, so the timer's note on tied model pins is silenced (STA-3793).
 suppress_message STA 3793
 
 # Time both modes at the slow and fast corners

@@ -43,9 +43,8 @@ file copy -force $build_dir/8_route.def $build_dir/final.def
 extract_parasitics -ext_model_file $rc_rules
 write_spef $build_dir/final.spef
 read_spef -name routed $build_dir/final.spef
-# The scan gates hold every tuner's scan_in low in functional mode, where the tuner's views
-# were timed with scan_en at 0 and never read it, so the timer's note on tied model pins is
-# silenced (STA-3793).
+# In functional mode the scan gates hold every tuner's scan_in low, where the tuner's chains
+# are idle, so the timer's note on tied model pins is silenced (STA-3793).
 suppress_message STA 3793
 set failures [read_modes $modes $corners routed]
 lappend failures {*}[reread_modes $modes]
@@ -61,6 +60,18 @@ foreach scene {func_slow func_fast} {
 }
 report_check_types -violators -max_slew -max_capacitance -max_fanout > $build_dir/reports/8_route.limits.txt
 report_scenes $scenes $build_dir/reports/8_route.timing.txt route
+
+# Report the shift paths into and out of the tuners' chains
+# Every lockup latch reaches a tuner's scan_in, and every tuner's scan_out its next stage.
+set scan_pins [get_pins {u_tuner*/scan_in[*] u_tuner*/scan_out[*]}]
+foreach {scene delay} {shift_slow max shift_fast min} {
+    set_mode shift
+    set untimed [report_pin_paths $scan_pins $scene $delay $build_dir/reports/8_route.$scene.scan_pins.txt]
+    stage_log "[llength $scan_pins] tuner scan pins timed in $scene, $untimed without a path"
+    if {$untimed} {
+        error "$untimed tuner scan pins have no path in $scene"
+    }
+}
 
 # Check the clocks of the tuners and FIFO SRAMs and the tuner budgets
 set tuners {u_tuner0 u_tuner1 u_tuner2 u_tuner3}

@@ -129,8 +129,7 @@ set hold_margin 0.1
 # corner, with sign-off's minimum-RC extraction, so the padding keeps 0.2 ns beyond the budget.
 set budget_hold_margin 0.2
 set budget_delay_cell sg13g2_dlygate4sd1_1
-# The tuner's port budgets are those that its views were written with.
-set tuner_budget_sdc [file join [file dirname $tuner_lib] views.sdc]
+set tuner_budget_sdc constraints/ddc_tuner.func.sdc
 
 # Global route
 # Metal2 keeps room for pin access. The spine's buses funnel into the mouth of FIFO pair B's

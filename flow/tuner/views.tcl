@@ -44,23 +44,32 @@ if {$view eq "lef"} {
     exit
 }
 
-# Timing model of one corner, with only that corner's libraries loaded
+# Timing model of one mode at one corner, with only that corner's libraries loaded
 # With several corners loaded the model takes the slow clock-to-output at every corner, and
-# the SDC's driving cell would count into every arc, so neither is given here.
-if {![dict exists $view_corners $view]} {
+# the SDC's driving cell would count into every arc, so neither is given here. The top's
+# sign-off takes one view per corner for both of its modes, so that set is written from the
+# functional constraints with scan_en and test_mode left free, which keeps the arcs of both.
+if {![regexp {^(both|func|shift)_(slow|typ|fast)$} $view -> mode corner]} {
     error "unknown view $view"
 }
-open_stage $build $views_source [dict get $view_corners $view]
+open_stage $build $views_source [dict get $view_corners $corner]
 read_spef $build/final.spef
 
-set handle [open $func_sdc]
+set handle [open [expr {$mode eq "shift" ? $shift_sdc : $func_sdc}]]
 set lines [split [read $handle] \n]
 close $handle
 set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
 if {[llength $kept] != [llength $lines] - 1} {
-    error "expected one set_driving_cell line in $func_sdc"
+    error "expected one set_driving_cell line in the $mode constraints"
 }
-set sdc $build/views.sdc
+if {$mode eq "both"} {
+    set free [lsearch -all -inline -not -regexp $kept {^\s*set_case_analysis\s}]
+    if {[llength $free] != [llength $kept] - 2} {
+        error "expected two set_case_analysis lines in the functional constraints"
+    }
+    set kept $free
+}
+set sdc $build/views.$mode.sdc
 set handle [open $sdc w]
 puts $handle [join $kept \n]
 close $handle
@@ -69,15 +78,31 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 report_checks -path_delay max -group_path_count 1 > $build/views.$view.check.rpt
-set model $build/${level}_$view.lib
-write_timing_model -library_name ${level}_$view -cell_name $level $model
+set name [expr {$mode eq "both" ? "${level}_$corner" : "${level}_$view"}]
+set model $build/$name.lib
+write_timing_model -library_name $name -cell_name $level $model
 
 # Check the model
+# The views that serve shift mode must time the scan pins against the clock, and the set for
+# both modes the scan enable and test mode too.
 set handle [open $model]
 set text [read $handle]
 close $handle
 if {![regexp "cell\\s*\\(\\s*\"?$level\"?\\s*\\)" $text]} {
     error "$model has no cell $level"
+}
+set timed [dict create func {} shift {scan_in[0] scan_in[1] scan_out[0] scan_out[1]} \
+    both {scan_in[0] scan_in[1] scan_out[0] scan_out[1] scan_en test_mode}]
+set missing {}
+foreach pin [dict get $timed $mode] {
+    set start [string first "pin(\"$pin\")" $text]
+    set end [string first "\n    pin(" $text [expr {$start + 1}]]
+    if {$start < 0 || ![regexp {related_pin\s*:\s*"clk"} [string range $text $start $end]]} {
+        lappend missing $pin
+    }
+}
+if {[llength $missing]} {
+    error "$model has no arc against clk at $missing"
 }
 set pins [regexp -all {\n\s*pin\s*\(} $text]
 puts "views: wrote $model with $pins pins, worst setup slack [format %.3f [worst_slack -max]] ns"
