@@ -46,6 +46,16 @@ proc block_advance {instance clock_pin library scene} {
     list [expr {$mean - ($early + $late) / 2}] [expr {($inner_min + $inner_max) / 2}] $mean
 }
 
+# Mean clock arrival at a block's own registers in one scene: the arrival at its clock pin plus
+# the midpoint of the insertion delay that its Liberty view gives. The block's port budgets count
+# from that time.
+proc block_clock_reference {instance clock_pin library scene} {
+    set pin [get_pins $instance/$clock_pin]
+    lassign [clock_arrival $pin $scene] early late
+    lassign [block_insertion $library [get_property $pin slew_max_rise]] inner_min inner_max
+    expr {($early + $late) / 2 + ($inner_min + $inner_max) / 2}
+}
+
 # Advance of each block in each scene against its target, into a file and the log. libraries is a
 # dict from scene to the block's Liberty view. Returns the largest miss.
 proc report_block_advances {instances clock_pin libraries file} {
@@ -212,20 +222,21 @@ proc pin_times {pin scene delay} {
     return {}
 }
 
-# Time that the top takes on its side of each block port, counted from the top registers' mean
-# clock arrival in the scene, against the block's own budgets. At the slow scene that is the
-# latest arrival at a block input, and the time from a block output to where the top's capture
-# needs it. At the fast scene it is the earliest arrival at an input, and how long after the
-# edge the top's hold needs an output to stay. Pins that the mode holds constant have no path
-# and are left out. Returns the worst margin.
-proc check_block_budgets {instances budgets slow fast period file} {
-    set slow_mean [mean_clock_arrival clk $slow]
-    set fast_mean [mean_clock_arrival clk $fast]
+# Time that the top takes on its side of each block port, counted from the block's own clock
+# reference in the scene (block_clock_reference), as the block's budgets count. At the slow
+# scene that is the latest arrival at a block input, and the time from a block output to where
+# the top's capture needs it. At the fast scene it is the earliest arrival at an input, and how
+# long after the edge the top's hold needs an output to stay. Pins that the mode holds constant
+# have no path and are left out. views is a dict from the two scenes to the block's Liberty view.
+# Returns the worst margin.
+proc check_block_budgets {instances budgets clock_pin views slow fast period file} {
     set handle [open $file w]
     puts $handle [format "%-24s %-4s %8s %8s %8s %8s %8s %8s" port side max used margin min used margin]
     set groups [dict create]
     set worst inf
     foreach instance $instances {
+        set slow_reference [block_clock_reference $instance $clock_pin [dict get $views $slow] $slow]
+        set fast_reference [block_clock_reference $instance $clock_pin [dict get $views $fast] $fast]
         foreach pin [get_pins $instance/*] {
             set name [get_property $pin name]
             set budget ""
@@ -241,12 +252,12 @@ proc check_block_budgets {instances budgets slow fast period file} {
             set limit_max [expr {[dict exists $budget max] ? [dict get $budget max] : "inf"}]
             set limit_min [expr {[dict exists $budget min] ? [dict get $budget min] : "-inf"}]
             if {[get_property $pin direction] eq "input"} {
-                set used_max [expr {[lindex $late 0] - $slow_mean}]
-                set used_min [expr {[lindex $early 0] - $fast_mean}]
+                set used_max [expr {[lindex $late 0] - $slow_reference}]
+                set used_min [expr {[lindex $early 0] - $fast_reference}]
                 set side in
             } else {
-                set used_max [expr {$period + $slow_mean - [lindex $late 1]}]
-                set used_min [expr {$fast_mean - [lindex $early 1]}]
+                set used_max [expr {$period + $slow_reference - [lindex $late 1]}]
+                set used_min [expr {$fast_reference - [lindex $early 1]}]
                 set side out
             }
             set setup_margin [expr {$limit_max - $used_max}]
@@ -335,13 +346,14 @@ proc protect_block_pins {instances diode_master offset} {
 }
 
 # Delay the top's side of each block input that arrives earlier than the block's minimum budget
-# plus margin at the fast scene, by one delay cell right before the block pin. The block's Liberty
-# view times only its own hold, so repair_timing leaves the budget to this step. Returns the pins.
+# plus margin at the fast scene, counted from the block's own clock reference there, by one delay
+# cell right before the block pin. The block's Liberty view times only its own hold, so
+# repair_timing leaves the budget to this step. Returns the pins.
 set ::budget_delay_count 0
-proc pad_block_inputs {instances budgets fast margin delay_cell} {
-    set fast_mean [mean_clock_arrival clk $fast]
+proc pad_block_inputs {instances budgets clock_pin library fast margin delay_cell} {
     set padded {}
     foreach instance $instances {
+        set reference [block_clock_reference $instance $clock_pin $library $fast]
         foreach pin [get_pins $instance/*] {
             if {[get_property $pin direction] ne "input" || [sta::is_clock $pin]} continue
             set name [get_property $pin name]
@@ -354,7 +366,7 @@ proc pad_block_inputs {instances budgets fast margin delay_cell} {
             if {$limit_min eq ""} continue
             set early [pin_times $pin $fast min]
             if {![llength $early]} continue
-            set used_min [expr {[lindex $early 0] - $fast_mean}]
+            set used_min [expr {[lindex $early 0] - $reference}]
             if {$used_min - $limit_min >= $margin} continue
             set index [incr ::budget_delay_count]
             insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \

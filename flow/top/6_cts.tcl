@@ -69,8 +69,8 @@ repair_timing -hold -hold_margin $hold_margin
 set_mode func
 for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -placement
-    set padded [pad_block_inputs $tuners [block_budgets $tuner_budget_sdc] func_fast \
-        $budget_hold_margin $budget_delay_cell]
+    set padded [pad_block_inputs $tuners [block_budgets $tuner_budget_sdc] $tuner_clock_pin \
+        [dict get $tuner_views func_fast] func_fast $budget_hold_margin $budget_delay_cell]
     stage_log "round $round: [llength $padded] tuner inputs padded to their minimum budget"
     if {![llength $padded]} break
     detailed_placement
@@ -93,8 +93,8 @@ foreach scene $scenes {
 set miss [report_block_advances $tuners $tuner_clock_pin $tuner_views $build_dir/reports/6_cts.tuner_advance.txt]
 stage_log [format "tuner clock pins within %.3f ns of their advance after repair" $miss]
 set_mode func
-set margin [check_block_budgets $tuners [block_budgets $tuner_budget_sdc] func_slow func_fast \
-    [get_property [get_clocks clk] period] $build_dir/reports/6_cts.tuner_budgets.txt]
+set margin [check_block_budgets $tuners [block_budgets $tuner_budget_sdc] $tuner_clock_pin $tuner_views \
+    func_slow func_fast [get_property [get_clocks clk] period] $build_dir/reports/6_cts.tuner_budgets.txt]
 stage_log [format "tuner ports within their budgets by %.3f ns at least" $margin]
 
 save_stage $build_dir 6_cts

@@ -86,8 +86,8 @@ set tuner_views [dict create func_slow $tuner_lib func_fast [lindex $fast_librar
 set miss [report_block_advances $tuners $tuner_clock_pin $tuner_views $build_dir/reports/7_grt.tuner_advance.txt]
 stage_log [format "tuner clock pins within %.3f ns of their advance" $miss]
 set_mode func
-set margin [check_block_budgets $tuners [block_budgets $tuner_budget_sdc] func_slow func_fast \
-    [get_property [get_clocks clk] period] $build_dir/reports/7_grt.tuner_budgets.txt]
+set margin [check_block_budgets $tuners [block_budgets $tuner_budget_sdc] $tuner_clock_pin $tuner_views \
+    func_slow func_fast [get_property [get_clocks clk] period] $build_dir/reports/7_grt.tuner_budgets.txt]
 stage_log [format "tuner ports within their budgets by %.3f ns at least" $margin]
 
 save_stage $build_dir 7_grt

@@ -90,6 +90,6 @@ foreach sram $fifo_srams {
     }
 }
 set_mode func
-set margin [check_block_budgets $tuners [block_budgets $tuner_budget_sdc] func_slow func_fast \
-    [get_property [get_clocks clk] period] $build_dir/reports/8_route.tuner_budgets.txt]
+set margin [check_block_budgets $tuners [block_budgets $tuner_budget_sdc] $tuner_clock_pin $tuner_views \
+    func_slow func_fast [get_property [get_clocks clk] period] $build_dir/reports/8_route.tuner_budgets.txt]
 stage_log [format "tuner ports within their budgets by %.3f ns at least" $margin]

@@ -124,10 +124,9 @@ set fifo_clock_ahead 0.05
 # The FIFO inputs ask up to 0.92 ns of hold at the slow corner and 0.36 ns at the fast one, and
 # estimates before routing fall short of extracted wires, so hold is repaired with 0.1 ns to spare.
 set hold_margin 0.1
-# The flat timing counts a tuner budget from the tuners' own mean clock arrival, which came out
-# up to 0.08 ns later than the top registers' mean that this stage counts from at the fast
-# corner, with sign-off's minimum-RC extraction, so the padding keeps 0.2 ns beyond the budget.
-set budget_hold_margin 0.2
+# The padding counts from each tuner's own clock reference, as the flat timing and the tuner's
+# budgets do. Its wires are placement estimates, so it keeps a small margin over the budget.
+set budget_hold_margin 0.03
 set budget_delay_cell sg13g2_dlygate4sd1_1
 set tuner_budget_sdc constraints/ddc_tuner.func.sdc
 
