@@ -26,11 +26,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set strap_start [expr {fmod($die_width / 2 - $top1_pitch / 4, $top1_pitch)}]
 set pair_width [expr {2 * $top1_width + $channel_strap_gap}]
-define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
+define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width $top1_width -pitch $top1_pitch -offset $strap_start
 add_pdn_stripe -grid top -layer TopMetal1 -width $top1_width -spacing $channel_strap_gap \
-    -pitch $die_width -offset [expr {$die_width / 2 - $pair_width / 2 + $top1_width / 2}] -starts_with POWER
+    -pitch $die_width -offset [expr {$die_width / 2 - $pair_width / 2 + $top1_width / 2}] -starts_with POWER \
+    -extend_to_boundary
 add_pdn_stripe -grid top -layer TopMetal2 -width $top2_width -pitch $top2_pitch -offset $top2_offset
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
@@ -51,6 +52,57 @@ add_pdn_connect -grid fifos -layers {Metal5 TopMetal1}
 add_pdn_connect -grid fifos -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+# Put the supply pins at the strap ends
+# The chip's ring feeds the grid at the block's edges, so every strap that reaches an edge gets a
+# pin there, TopMetal2 on the west and east edges and TopMetal1 on the south and north.
+set die [$block getDieArea]
+set pin_length [ord::microns_to_dbu $supply_pin_length]
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set port [$block findBTerm $net_name]
+    if {$port eq "NULL"} {
+        set port [odb::dbBTerm_create $net $net_name]
+    }
+    # The grid generator pins every shape that touches the die's edge, rails included, so those
+    # pins are taken off first.
+    foreach pin [$port getBPins] {
+        odb::dbBPin_destroy $pin
+    }
+    $port setIoType INOUT
+    $port setSigType [$net getSigType]
+    set ends [dict create]
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} continue
+            set layer [[$wire getTechLayer] getName]
+            if {$layer eq $supply_east_west_layer} {
+                if {[$wire xMin] == [$die xMin]} {
+                    dict set ends [list $layer [$wire xMin] [$wire yMin] [expr {[$wire xMin] + $pin_length}] [$wire yMax]] 1
+                }
+                if {[$wire xMax] == [$die xMax]} {
+                    dict set ends [list $layer [expr {[$wire xMax] - $pin_length}] [$wire yMin] [$wire xMax] [$wire yMax]] 1
+                }
+            } elseif {$layer eq $supply_north_south_layer} {
+                if {[$wire yMin] == [$die yMin]} {
+                    dict set ends [list $layer [$wire xMin] [$wire yMin] [$wire xMax] [expr {[$wire yMin] + $pin_length}]] 1
+                }
+                if {[$wire yMax] == [$die yMax]} {
+                    dict set ends [list $layer [$wire xMin] [expr {[$wire yMax] - $pin_length}] [$wire xMax] [$wire yMax]] 1
+                }
+            }
+        }
+    }
+    if {![dict size $ends]} {
+        error "no $net_name strap reaches the block's edge"
+    }
+    foreach end [dict keys $ends] {
+        set pin [odb::dbBPin_create $port]
+        odb::dbBox_create $pin [$tech findLayer [lindex $end 0]] {*}[lrange $end 1 end]
+        $pin setPlacementStatus FIRM
+    }
+    stage_log "$net_name: [dict size $ends] supply pins at the strap ends"
+}
 
 # Check the supplies
 check_supply_pins

@@ -63,9 +63,12 @@ set top1_width 2.2
 set top1_pitch 75.6
 set top1_offset 13.6
 set channel_strap_gap 4.0
-set top2_width 2.2
+set top2_width 5.0
 set top2_pitch 75.6
 set top2_offset 13.6
+set supply_east_west_layer TopMetal2
+set supply_north_south_layer TopMetal1
+set supply_pin_length 4.0
 set fifo_strap_width 2.0
 set fifo_strap_pitch 20.0
 set fifo_strap_offset 5.0
