@@ -376,3 +376,50 @@ proc pad_block_inputs {instances budgets clock_pin library fast margin delay_cel
     }
     return $padded
 }
+
+# Bring the top's side of each block output that drives a top output port within the block's
+# output budget while repair runs. The top's own port budget leaves such a path slack to spare,
+# so repair would leave it alone. Each path gets a path delay that it misses by the excess over
+# the budget plus the margin. Returns the {pin port} pairs, whose exceptions go once repair is done.
+proc hold_block_output_ports {instances budgets clock_pin library slow period margin} {
+    set held {}
+    foreach instance $instances {
+        set reference [block_clock_reference $instance $clock_pin $library $slow]
+        foreach pin [get_pins $instance/*] {
+            if {[get_property $pin direction] ne "output"} continue
+            set name [get_property $pin name]
+            set limit_max ""
+            dict for {pattern limits} $budgets {
+                if {[string match [string map {[ \\[ ] \\]} $pattern] $name] && [dict exists $limits max]} {
+                    set limit_max [dict get $limits max]
+                }
+            }
+            if {$limit_max eq ""} continue
+            set path_ends [find_timing_paths -through $pin -path_delay max -scenes $slow -group_path_count 1]
+            if {![llength $path_ends]} continue
+            set port [get_property [lindex $path_ends 0] endpoint]
+            if {![$port is_top_level_port]} continue
+            lassign [pin_times $pin $slow max] arrival required
+            set excess [expr {$period + $reference - $required - $limit_max + $margin}]
+            if {$excess <= 0} continue
+
+            # Set the delay once to learn the path's slack under it, then so that it misses by the excess
+            set trial [lindex [pin_times $port $slow max] 0]
+            set_max_delay -through $pin -to $port $trial
+            set slack [get_property [lindex [find_timing_paths -through $pin -path_delay max -scenes $slow] 0] slack]
+            unset_path_exceptions -through $pin -to $port
+            set_max_delay -through $pin -to $port [expr {$trial - $slack - $excess}]
+            lappend held [list $pin $port]
+            puts [format "budget: %s to %s held %.3f ns tighter" [get_full_name $pin] [get_full_name $port] $excess]
+        }
+    }
+    return $held
+}
+
+# Take off the path delays of hold_block_output_ports
+proc release_block_output_ports {held} {
+    foreach pair $held {
+        lassign $pair pin port
+        unset_path_exceptions -through $pin -to $port
+    }
+}

@@ -59,8 +59,13 @@ foreach sram $fifo_srams {
     advance_macro_clock $sram $fifo_read_clock $fifo_read_outputs $scenes $fifo_clock_ahead $cts_cluster_size
 }
 
-# Repair setup, then hold with a margin for the FIFO inputs
-repair_timing -setup
+# Repair setup, with the tuner outputs that reach top ports held to their budgets, then hold
+# with a margin for the FIFO inputs
+set_mode func
+set held [hold_block_output_ports $tuners [block_budgets $tuner_budget_sdc] $tuner_clock_pin \
+    [dict get $tuner_views func_slow] func_slow [get_property [get_clocks clk] period] $output_budget_margin]
+repair_timing -setup -setup_margin $setup_margin
+release_block_output_ports $held
 repair_timing -hold -hold_margin $hold_margin
 
 # Pad tuner inputs that the hub reaches sooner than the tuner's minimum budget allows

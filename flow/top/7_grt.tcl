@@ -46,7 +46,12 @@ report_scenes $scenes $build_dir/reports/7_grt.routed_timing.txt grt
 # Sign-off extracts with 12% more capacitance at the slow corner than the flow's nominal rules,
 # so slew and load keep a fifth of each limit in hand.
 repair_design -case_ports -slew_margin $repair_margin -cap_margin $repair_margin
-repair_timing -setup
+set tuner_views [dict create func_slow $tuner_lib func_fast [lindex $fast_libraries end]]
+set_mode func
+set held [hold_block_output_ports $tuners [block_budgets $tuner_budget_sdc] $tuner_clock_pin \
+    [dict get $tuner_views func_slow] func_slow [get_property [get_clocks clk] period] $output_budget_margin]
+repair_timing -setup -setup_margin $setup_margin
+release_block_output_ports $held
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
@@ -82,7 +87,6 @@ foreach scene {func_slow func_fast} {
 }
 report_check_types -violators -max_slew -max_capacitance -max_fanout > $build_dir/reports/7_grt.limits.txt
 report_scenes $scenes $build_dir/reports/7_grt.timing.txt grt
-set tuner_views [dict create func_slow $tuner_lib func_fast [lindex $fast_libraries end]]
 set miss [report_block_advances $tuners $tuner_clock_pin $tuner_views $build_dir/reports/7_grt.tuner_advance.txt]
 stage_log [format "tuner clock pins within %.3f ns of their advance" $miss]
 set_mode func

@@ -127,10 +127,19 @@ set fifo_clock_ahead 0.05
 # The FIFO inputs ask up to 0.92 ns of hold at the slow corner and 0.36 ns at the fast one, and
 # estimates before routing fall short of extracted wires, so hold is repaired with 0.1 ns to spare.
 set hold_margin 0.1
+# The tree left the requantizer's multiplier with 0.25 ns of setup slack at the slow corner, and
+# the routed wires took 0.05 ns more, so setup repair keeps 0.5 ns in hand.
+set setup_margin 0.5
 # The padding counts from each tuner's own clock reference, as the flat timing and the tuner's
-# budgets do. Its wires are placement estimates, so it keeps a small margin over the budget.
-set budget_hold_margin 0.03
+# budgets do. Its wires are placement estimates, and the view's midpoint came out up to 0.02 ns
+# earlier than a tuner's mean register arrival in the flat timing, so it keeps 0.05 ns over the
+# budget.
+set budget_hold_margin 0.05
 set budget_delay_cell sg13g2_dlygate4sd1_1
+# A tuner output that crosses the die to a scan_out pin hangs on one small buffer, whose load
+# came out 0.07 pF (0.5 ns) above the global route's estimate once routed, so repair holds those
+# paths 0.5 ns inside the tuner's output budget.
+set output_budget_margin 0.5
 set tuner_budget_sdc constraints/ddc_tuner.func.sdc
 
 # Global route
