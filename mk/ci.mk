@@ -14,7 +14,7 @@ ci:
 	@echo "ci: passed $$(date -u +%H:%M:%S)"
 
 # Own checks that need no layout
-ci-checks: model-test cases-check check-floorplan-selftest check-ntaps latency
+ci-checks: model-test cases-check check-floorplan-selftest check-ntaps latency supply-sources-selftest ir-stack-selftest
 
 ci-units: unit-front unit-fir unit-config unit-power unit-top
 
