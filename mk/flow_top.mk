@@ -204,12 +204,13 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.stamp
 	$(TOP_PYTHON) flow/common/gds_blocks.py --gds $@ --top ddc_top --lef $(TUNER_LEF) || { rm -f $@; exit 1; }
 
 # Flat GDS for the hand-off, about 3 GB
-$(TOP_BUILD)/final_flat.gds: $(TOP_BUILD)/final.gds flow/common/flatten.py
+# The flat top is written as OASIS, which holds the same shapes in a small fraction of the size
+$(TOP_BUILD)/final_flat.oas: $(TOP_BUILD)/final.gds flow/common/flatten.py
 	$(TOP_PYTHON) flow/common/flatten.py --gds $(TOP_BUILD)/final.gds --top ddc_top --out $@
 
 gds-top: $(TOP_BUILD)/final.gds
 
-gds-top-flat: $(TOP_BUILD)/final_flat.gds
+gds-top-flat: $(TOP_BUILD)/final_flat.oas
 
 # Sign-off, the timing groups between layout changes and the whole run once the layout is closed
 TOP_SIGNOFF_INPUTS := $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_NETLIST)

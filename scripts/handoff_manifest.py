@@ -1,0 +1,149 @@
+#!/usr/bin/env python3
+# Hand-off manifest
+
+import argparse
+import hashlib
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+MANIFEST = "MANIFEST.rst"
+
+LEVELS = {"ddc_tuner": "tuner", "ddc_top": "top"}
+MODES = {"func": "functional mode", "shift": "scan shift mode"}
+CORNERS = {"slow": "slow corner (1.08 V, 125 C)", "typ": "typical corner (1.20 V, 25 C)",
+           "fast": "fast corner (1.32 V, -40 C)"}
+EXTRACTIONS = {"slow_1p08V_125C": "maximum RC for the slow corner",
+               "fast_1p32V_m40C": "minimum RC for the fast corner"}
+FLAT_FORM = "oas"
+
+
+def fail(text):
+    print(f"manifest: error: {text}", file=sys.stderr)
+    sys.exit(1)
+
+
+def contents():
+    files = {
+        "gds/ddc_top.gds": "Top layout with the tuner, SRAM and cell layouts, hierarchy kept",
+        "gds/ddc_tuner.gds": "Tuner layout with the SRAM and cell layouts",
+        f"gds/ddc_top_flat.{FLAT_FORM}": "Top layout flattened into the one cell ddc_top",
+        "lef/ddc_tuner.lef": "Tuner abstract",
+        "lef/ddc_top.lef": "Top abstract",
+        "constraints/ddc_tuner.func.sdc": "Tuner partition constraints with port budgets, functional mode",
+        "constraints/ddc_tuner.shift.sdc": "Tuner partition constraints with port budgets, scan shift mode",
+        "reports/budget_table.rst": "Tuner port budgets against the flat timing",
+        "reports/rebudget.rst": "Record of the tuner's rebudget",
+        "reports/summary.txt": "Flat timing figures of both modes",
+        "reports/sdc_load.txt": "Load check of the resolved constraints in OpenSTA, excerpt",
+    }
+    for corner in ("slow", "typ", "fast"):
+        files[f"lib/ddc_tuner_{corner}.lib"] = f"Tuner timing model with the arcs of both modes, {CORNERS[corner]}"
+    for level, name in LEVELS.items():
+        files[f"netlist/{level}.v"] = f"Final netlist of the {name}"
+        for extraction, text in EXTRACTIONS.items():
+            files[f"spef/{level}_{extraction}.spef"] = f"Sign-off extraction of the {name}, {text}"
+        for mode, mode_text in MODES.items():
+            files[f"sdc/{level}.{mode}.sdc"] = (f"Resolved constraints of the {name}, {mode_text}, "
+                                               "port budgets on a reference pin of the clock tree")
+            files[f"logs/sdc_{level}_{mode}.log"] = f"Log of the resolved constraints of the {name}, {mode_text}"
+            files[f"logs/sdc_load_{level}_{mode}.log"] = f"Log of the load check of the {name}, {mode_text}"
+            for corner in ("slow", "typ", "fast"):
+                files[f"lib/{level}_{mode}_{corner}.lib"] = (f"Timing model of the {name}, {mode_text}, "
+                                                             f"{CORNERS[corner]}")
+    for mode in ("func", "shift"):
+        for corner in ("slow", "fast"):
+            side = "setup" if corner == "slow" else "hold"
+            files[f"reports/{mode}_{corner}.rpt"] = (f"Flat timing, {MODES[mode]}, {side} at the "
+                                                    f"{CORNERS[corner]}")
+    return files
+
+
+def commit():
+    def git(*words):
+        try:
+            result = subprocess.run(["git", *words], cwd=ROOT, capture_output=True, text=True, check=True)
+        except (OSError, subprocess.CalledProcessError) as problem:
+            fail(f"git {' '.join(words)} failed: {problem}")
+        return result.stdout
+
+    head = git("rev-parse", "HEAD").strip()
+    if not head:
+        fail("git rev-parse HEAD gave no commit")
+    return head + (" plus uncommitted changes" if git("status", "--porcelain").strip() else "")
+
+
+def digest(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()
+
+
+def table(rows):
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(rows[0], widths)).rstrip(), rule]
+    for row in rows[1:]:
+        lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the manifest of the hand-off folder.")
+    parser.add_argument("--handoff", default="build/handoff")
+    parser.add_argument("--run", required=True, help="name of the run that made the hand-off")
+    args = parser.parse_args()
+    if not args.run.strip():
+        fail("--run is empty")
+
+    # List the folder against the table
+    folder = Path(args.handoff)
+    if not folder.is_dir():
+        fail(f"{folder} is no folder")
+    found = sorted(path.relative_to(folder).as_posix() for path in folder.rglob("*")
+                   if path.is_file() and path.relative_to(folder).as_posix() != MANIFEST)
+    expected = contents()
+    problems = [f"{name} is in no entry of the manifest's table" for name in found if name not in expected]
+    for name in sorted(expected):
+        path = folder / name
+        if not path.is_file():
+            problems.append(f"{name} is missing")
+        elif path.stat().st_size == 0:
+            problems.append(f"{name} is empty")
+    if problems:
+        (folder / MANIFEST).unlink(missing_ok=True)
+        for problem in problems:
+            print(f"manifest: {problem}", file=sys.stderr)
+        fail(f"{len(problems)} problems in {folder}, no manifest written")
+    # Hash every file
+    print(f"manifest: hashing {len(found)} files", flush=True)
+    rows = [("File", "Bytes", "SHA-256", "Content")]
+    total = 0
+    for name in found:
+        size = (folder / name).stat().st_size
+        total += size
+        rows.append((f"``{name}``", str(size), digest(folder / name), expected[name]))
+
+    # Write under a temporary name, so that a failed run leaves no manifest
+    title = "ddc_top hand-off"
+    text = [title, "=" * len(title), "",
+            "This folder holds the views of ddc_top and of its partition ddc_tuner, which is placed",
+            "four times in the top (u_tuner0 to u_tuner3).", "",
+            f":Run: {args.run}",
+            f":Commit: {commit()}",
+            f":Files: {len(found)}, {total} bytes", ""]
+    text += table(rows)
+    target = folder / MANIFEST
+    partial = folder / (MANIFEST + ".partial")
+    partial.write_text("\n".join(text) + "\n")
+    os.replace(partial, target)
+    print(f"manifest: wrote {target}", flush=True)
+
+
+if __name__ == "__main__":
+    main()
