@@ -4,5 +4,7 @@ SIM        := tools/sim
 PNR        := tools/pnr
 SYNTH      := gatesyn
 EQUIV      := eqcheck
-THREADS    ?= 4
+THREADS    ?= 8
 export THREADS
+# Synthesis keeps the 4 threads that the recorded netlists were built with
+SYNTH_THREADS := 4
