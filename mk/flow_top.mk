@@ -35,7 +35,7 @@ $(TOP_SYNTH)/synth.stamp: top-force
 $(TOP_NETLIST): $(TOP_SYNTH)/synth.stamp
 	@mkdir -p $(TOP_SYNTH)
 	@echo "synth-top: synthesis of ddc_top, log in $(TOP_SYNTH)/synth.log"
-	$(SYNTH) tools/synth.tcl ddc_top $(TOP_SYNTH) > $(TOP_SYNTH)/synth.log 2>&1; \
+	THREADS=$(SYNTH_THREADS) $(SYNTH) tools/synth.tcl ddc_top $(TOP_SYNTH) > $(TOP_SYNTH)/synth.log 2>&1; \
 	    status=$$?; tail -5 $(TOP_SYNTH)/synth.log; exit $$status
 
 # Tuner abstract

@@ -32,7 +32,7 @@ $(TUNER_SYNTH)/inputs.stamp: content-check
 		$(sort $(wildcard rtl/common/*.sv rtl/tuner/*.sv rtl/tuner/*.svh))
 
 $(TUNER_NETLIST): $(TUNER_SYNTH)/inputs.stamp
-	THREADS=$(THREADS) $(SYNTH) tools/synth.tcl ddc_tuner $(TUNER_SYNTH) $(NTAPS) > $(TUNER_SYNTH).log 2>&1 \
+	THREADS=$(SYNTH_THREADS) $(SYNTH) tools/synth.tcl ddc_tuner $(TUNER_SYNTH) $(NTAPS) > $(TUNER_SYNTH).log 2>&1 \
 		|| { tail -20 $(TUNER_SYNTH).log; exit 1; }
 	@tail -1 $(TUNER_SYNTH).log
 	@cat $(TUNER_SYNTH)/cells_by_unit.txt
