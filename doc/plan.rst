@@ -273,6 +273,18 @@ tuner's clock pin that much earlier than at the top's registers. A hub register
 and the tuner port register facing it are then clocked at the same time, and
 the project's flat timing measures the skew left across the boundary.
 
+The tuner's timing views are written for each mode and corner, one corner to a
+session. The top's sign-off takes a single view per corner for both of its
+modes, so a third set is written from the functional constraints with
+``scan_en`` and ``test_mode`` left free. It keeps the arcs of both modes: those
+of ``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode`` against ``clk``,
+which the functional views lack, as well as every functional arc. Its price is
+pessimism in ``func`` at ``rst_n``, whose setup arc is that of the reset
+bypass (5.9 ns at the slow corner against 0.3 ns through the synchronizer).
+The top reaches that pin within 1.4 ns, so the arc still fits the period. The
+top's layout and sign-off read this set. The views of each mode go into the
+hand-off.
+
 Assertion of ``rst_n`` is asynchronous. Its release passes the top's
 ``u_reset_sync`` (``reset_sync`` with two stages) and then a single re-timing
 stage, the ``u_reset_sync`` of each tuner, next to the tuner's pin. The four
@@ -329,9 +341,13 @@ Floorplan
 ---------
 
 The derivations below start from the size estimate that came before the RTL.
-The floorplan scripts apply the same rules to the netlist that enters
-placement, so the outlines as built follow from the first synthesis, and each
-subsection ends with them (runs ``tuner_route_1`` and ``top_place_1``).
+The first layouts applied the same rules to the netlist that entered placement,
+and each subsection ends with the outlines that this gave (runs
+``tuner_route_1`` and ``top_place_1``). Those outlines are now frozen: the
+floorplan settings hold the tuner's 1,332.96 x 710.64 um and the top's
+2,766.72 x 1,844.64 um, and the specification's limits hold both areas as
+goals. The floorplan check still measures the tuner's starting utilization and
+fails outside 51% to 53%.
 
 Tuner
 ~~~~~
@@ -452,6 +468,32 @@ The specification's static IR-drop limit of 3% per rail is shared between the
 levels, because their drops add. The tuner gets 2.0% from its TopMetal1 pins to
 its cells, where most of the switching is, and the top gets 1.0%.
 
+TopMetal2 is the kit's top metal, so nothing above the block can feed its
+straps along their length. The chip's supply enters at the strap ends on the
+block's edges, from a ring around the block: every TopMetal2 strap ends in a
+supply pin on the west and east edges (the straps beside the keep-out only on
+the east edge), and the TopMetal1 pair in the channel between the tuners ends
+in a pin on the south and north edges. These 46 VDD and 49 VSS pins are the
+block's only supply pins, and sign-off feeds the grid at them alone.
+
+The straps are sized from that model. The block draws about 112 mW at the
+typical corner, 104 mW of it in the four tuners, so about 93 mA flow in each
+rail. There are 24 VDD straps 75.6 um apart, so each carries about 3.9 mA,
+spread along its 2,767 um and fed from both ends. Its drop at the middle is
+``I R / 8`` with ``R = 0.0145 ohm x 2,767 / w``. That is 8.9 mV (0.74%) at the
+first width of 2.2 um and 3.9 mV (0.33%) at 5.0 um, so the TopMetal2 straps are
+5.0 um wide. The TopMetal1 straps carry only the top's own 8 mW between
+neighbouring TopMetal2 straps and stay at 2.2 um. With the supply entering at
+the strap ends, sign-off measured 0.432% on VDD with 2.2 um straps and 0.234%
+with 5.0 um (run ``top_ir_1``). The project's IR sum adds each tuner's own drop
+to the top's drop at that tuner's supply pins, and the worst sum is 0.31% of the
+3% (same run).
+
+Every row gap that holds a decap cell (``sg13g2_decap_8`` or ``_4``) gets one,
+at both levels, and narrow fillers take the rest. They go in before detailed
+routing, so that the router sees their Metal1. Sign-off's DRC passed with them
+in place (run ``decap_1``).
+
 Timing budgets
 --------------
 
@@ -488,6 +530,17 @@ every tuner port gets 40% of the period outside the tuner, 3.91 ns in ``func``
 and 16 ns in ``shift``. Once the first flat timing run with parasitics
 extracted at both levels is available, the budgets are revised a single time.
 The port budget document records every port that moved and why.
+
+The top meets the tuner's budgets against each tuner's own clock reference,
+which is the arrival at that tuner's ``clk`` pin plus the midpoint of the
+insertion delay in its view. Hold repair at the top sees only the tuner's own
+hold arcs, so after the clock tree every tuner input that arrives less than
+0.05 ns after its minimum budget gets a delay cell before the pin. The
+margin covers the placement estimates and the midpoint, which came out up to
+0.02 ns earlier than a tuner's mean register arrival in the flat timing. Setup
+repair likewise sees only the top's own port budget on the paths from a tuner
+output to a top pin (``scan_out``), so while it runs each such path is held
+0.5 ns inside the tuner's output budget.
 
 Size
 ----
