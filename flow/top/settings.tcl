@@ -131,10 +131,10 @@ set hold_margin 0.1
 # the routed wires took 0.05 ns more, so setup repair keeps 0.5 ns in hand.
 set setup_margin 0.5
 # The padding counts from each tuner's own clock reference, as the flat timing and the tuner's
-# budgets do. Its wires are placement estimates, and the view's midpoint came out up to 0.02 ns
-# earlier than a tuner's mean register arrival in the flat timing, so it keeps 0.05 ns over the
-# budget.
-set budget_hold_margin 0.05
+# budgets do. With 0.05 ns over the budget on placement estimates, sign-off's minimum-RC
+# extraction still put one tuner input 0.005 ns short in the flat timing, 0.055 ns earlier than
+# this stage had estimated, so the padding keeps 0.1 ns.
+set budget_hold_margin 0.1
 set budget_delay_cell sg13g2_dlygate4sd1_1
 # A tuner output that crosses the die to a scan_out pin hangs on one small buffer, whose load
 # came out 0.07 pF (0.5 ns) above the global route's estimate once routed, so repair holds those
