@@ -535,9 +535,10 @@ The top meets the tuner's budgets against each tuner's own clock reference,
 which is the arrival at that tuner's ``clk`` pin plus the midpoint of the
 insertion delay in its view. Hold repair at the top sees only the tuner's own
 hold arcs, so after the clock tree every tuner input that arrives less than
-0.05 ns after its minimum budget gets a delay cell before the pin. The
-margin covers the placement estimates and the midpoint, which came out up to
-0.02 ns earlier than a tuner's mean register arrival in the flat timing. Setup
+0.1 ns after its minimum budget gets a delay cell before the pin. The margin
+covers the placement estimates, sign-off's minimum-RC extraction and the
+midpoint, which together put one input 0.055 ns earlier in the flat timing
+than the tree stage had estimated. Setup
 repair likewise sees only the top's own port budget on the paths from a tuner
 output to a top pin (``scan_out``), so while it runs each such path is held
 0.5 ns inside the tuner's output budget.

@@ -16,6 +16,8 @@ Reference and margin        Cells     Flat hold  Worst port, flat hold margin
 top registers, 0.2 ns       394       +0.058     0.074 ns (``smp_valid``, u_tuner2)
 tuner's own, 0.03 ns        85        +0.079     0.000 ns (``smp_data[17]``, u_tuner2)
 tuner's own, 0.05 ns        128       +0.079     0.011 ns (``smp_data[17]``, u_tuner2)
+same, sign-off extraction   128       +0.079     -0.005 ns (``smp_data[17]``, u_tuner2)
+tuner's own, 0.1 ns         260       +0.069     0.038 ns (``smp_data[15]``, u_tuner3)
 ==========================  ========  =========  ==============================
 
 The flat hold column is the worst hold slack of the whole design in ``func`` at
@@ -23,8 +25,12 @@ the fast corner. The worst boundary hold (a path through a tuner port) went
 from +0.192 ns to +0.135 ns. With 0.03 ns the worst port sat exactly on its
 budget. The route stage's own report put it 0.022 ns inside, because the
 view's midpoint is 0.02 ns earlier than the tuner's mean register arrival that
-the flat timing takes. The margin is therefore 0.05 ns. Every port is inside
-its budgets in the flat budget table::
+the flat timing takes. A margin of 0.05 ns put that port 0.011 ns inside with
+the router's extraction of the top, but the first clean rebuild (commit
+``0b8752d``) timed it with sign-off's minimum-RC extraction and found it
+0.005 ns outside. The margin is therefore 0.1 ns, and the last row is timed
+with sign-off's extraction of both levels. Every port is inside its budgets in
+the flat budget table::
 
    budget-table: 135 ports in 4 instances, 0 outside the setup budget and 0 outside the hold budget, 16 untimed
 
@@ -42,6 +48,6 @@ Setup repair also keeps 0.5 ns in hand. After the tree the requantizer's
 multiplier had 0.25 ns at the slow corner, and the first repair left it at
 0.2 ns after routing. With the margin the routed top has +0.767 ns.
 
-The figures are from the router's extraction of the top and sign-off's of the
-tuner. Run ``release_2`` repeats them from a clean checkout with sign-off's
-extraction of both levels.
+The rows before the last are from the router's extraction of the top and
+sign-off's of the tuner, except the one marked. Run ``release_2`` repeats the
+last from a clean checkout.

@@ -1,19 +1,19 @@
 name,figure,value
 ddc_top,bench_cycles,11700
 ddc_top,bench_cycles_per_sample,10
-ddc_top,cell_area_um2,188097
+ddc_top,cell_area_um2,190033
 ddc_top,core_area_um2,1.06674e+06
 ddc_top,die_area_um2,5.1036e+06
 ddc_top,excepted_endpoints,3230
 ddc_top,exceptions,8
-ddc_top,hold_slack_ns,0.090062
+ddc_top,hold_slack_ns,0.069262
 ddc_top,max_delays_ns,16.9
 ddc_top,period_ns,9.76562
-ddc_top,power_mw,112.376
-ddc_top,setup_slack_ns,0.591982
+ddc_top,power_mw,112.411
+ddc_top,setup_slack_ns,0.570465
 ddc_top,synth_cells,6912
 ddc_top,timed_endpoints,10785
-ddc_top,wire_length_um,1.0711e+06
+ddc_top,wire_length_um,1.07404e+06
 ddc_tuner,bench_cycles,11700
 ddc_tuner,bench_cycles_per_sample,10
 ddc_tuner,cell_area_um2,421480
