@@ -134,11 +134,13 @@ Layer      Direction   Width (um)  Pitch (um)  Extent
 Metal1     horizontal  0.44        3.78        followpins in the top's own rows
 Metal5     horizontal  2.0         20.0        over each FIFO macro
 TopMetal1  vertical    2.2         75.6        the top's own area and the tuner channel
-TopMetal2  horizontal  2.2         75.6        the whole die but the keep-out
+TopMetal2  horizontal  5.0         75.6        the whole die but the keep-out
 =========  ==========  ==========  ==========  ========================================
 
 The tuners' supply pins are TopMetal1 straps, and the TopMetal2 straps join
-them through vias. TopMetal2 is also the layer on which the chip feeds the grid.
+them through vias. The chip feeds the grid at the strap ends: each TopMetal2
+strap ends in a 4 um supply pin on the west and east edges, and the channel's
+TopMetal1 pair on the south and north edges. The plan derives the widths.
 Each tuner row meets the spine's TopMetal1 only through the pair of straps in
 the channel, because the tuners block TopMetal1 elsewhere. The regular TopMetal1
 straps are therefore set a quarter pitch (18.9 um) either side of the die's

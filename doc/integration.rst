@@ -3,46 +3,96 @@ Houting-DDC integration
 
 Houting-DDC is delivered as one hard block, ``ddc_top``, with its four tuners
 and eight SRAMs placed and routed inside. From the chip it needs one clock, one
-reset, one supply pair and a keep-out on its west edge that holds the chip's
-process monitor. The outline, the keep-out and the grid are given in the plan,
-section "Floorplan", and the LEF in the hand-off is the reference for every
-coordinate.
+reset, one supply pair fed at the block's edges and a keep-out on its west edge
+that holds the chip's process monitor. The LEF in the hand-off is the reference
+for every coordinate, and the Liberty models for every timing figure. The
+figures below name the run that made them, and the run records are in
+``runs/``. Release 1.0 is run ``release_2``.
 
 Clock and reset
 ---------------
 
-``clk`` is the ADC interface's word clock at 102.4 MHz, and both streams are
-synchronous with it. Balance your clock tree to the block's ``clk`` pin with
-the insertion delay that the block's Liberty model gives. The block assumes the
-port delays of the plan, section "Timing budgets", counted from the mean clock
-arrival at its registers, so your launch and capture registers must meet them.
+``clk`` is the ADC interface's word clock at 102.4 MHz (9.765625 ns in
+``func``, 40 ns in ``shift``), and both streams are synchronous with it.
+Balance your clock tree to the block's ``clk`` pin with the insertion delay of
+the block's Liberty model, which runs from the pin to the block's registers
+(``min_clock_tree_path`` and ``max_clock_tree_path`` of ``ddc_top_MODE_CORNER.lib``,
+at a sharp edge, run ``release_2``):
 
-``rst_n`` can be asserted and released at any time. Keep ``clk`` running while
-it is low, because the release goes through a synchronizer, and keep it low for
-at least the minimum pulse given in the interface document, section "Reset".
-The same section lists what a reset clears.
+==========================  ==========================  ==========================
+Corner                      Earliest register (ns)      Latest register (ns)
+==========================  ==========================  ==========================
+slow, 1.08 V, 125 C         1.891                       2.451
+typical, 1.20 V, 25 C       1.201                       1.556
+fast, 1.32 V, -40 C         0.795                       1.046
+==========================  ==========================  ==========================
+
+The port budgets count from the mean clock arrival at the block's registers.
+Your launch and capture registers must leave the block this much of the period
+outside it, with the block's inputs driven by an ``sg13g2_buf_4`` or stronger
+and its outputs loaded with 20 fF at most (the specification's limits, which
+the block's sign-off checks):
+
+================================================  =========  ===========  ============
+Ports                                             Mode       Input (ns)   Output (ns)
+================================================  =========  ===========  ============
+``adc_data``, ``adc_valid``                       ``func``   0 to 3.9
+``out_data``, ``out_chan``, ``out_valid``,        ``func``   0 to 4.9     0 to 4.9
+``out_ready``
+``cfg_data``, ``cfg_valid``, ``cfg_ready``        ``func``   0 to 5.3     0 to 5.3
+every other port                                  ``func``   0 to 4.9     0 to 4.9
+every port                                        ``shift``  0 to 12.0    0 to 12.0
+================================================  =========  ===========  ============
+
+An input figure is the latest arrival after the clock edge (the minimum is 0),
+and an output figure is the time that your capture takes after the block's
+pin. The constraints in the hand-off's ``sdc/`` hold these budgets resolved to
+plain SDC, and load in a timer with only the kit, the netlists and the
+parasitics (``reports/sdc_load.txt``, run ``release_2``).
+
+``rst_n`` can be asserted at any time and is released through a synchronizer,
+so keep ``clk`` running while it is low, and keep it low for at least 2 clock
+periods (the interface document, section "Reset", which also lists what a
+reset clears).
 
 Supplies
 --------
 
-The block has one supply pair, VDD and VSS. The SRAMs' array supply is joined
-to VDD inside the block. Connect your grid to the block's horizontal TopMetal2
-straps, which cross the whole block except the keep-out. Signals inside the
-block use layers up to TopMetal1, and the LEF blocks those layers over the
-whole outline outside the keep-out.
+The block has one supply pair, VDD and VSS, at 1.2 V. The SRAMs' array supply
+is joined to VDD inside the block. Its grid ends at its edges in supply pins,
+and your ring must join every one of them:
 
-The block's static IR-drop limit counts from its TopMetal2 straps. The drop of
-your grid up to those straps comes on top of it.
+=============  ==========  =========  =============================================
+Edges          Layer       Pins       Place
+=============  ==========  =========  =============================================
+west, east     TopMetal2   VDD 44,    every horizontal strap end, 5.0 um wide and
+                           VSS 47     4 um deep (the straps beside the keep-out end
+                                      on the east edge only)
+south, north   TopMetal1   VDD 2,     the ends of the strap pair in the channel
+                           VSS 2      between the tuners, 2.2 um wide
+=============  ==========  =========  =============================================
+
+The block's sign-off feeds the grid at those points alone. The specification's
+static IR-drop limit is 3% per rail, shared between the levels: the tuner keeps
+2.0% and the top 1.0%, both counted from these pins. Measured at the typical
+corner with 112 mW, the top drops 0.239% on VDD and 0.214% on VSS, and the sum
+with a tuner's own drop is at most 0.310% (run ``release_2``, record
+``top_ir_1``). The drop of your ring and grid up to the block's edge comes on
+top of these figures, so keep it within what is left of the 3%.
+
+Signals inside the block use layers up to TopMetal1. The LEF obstructs every
+layer, TopMetal2 included, over the whole outline.
 
 Keep-out
 --------
 
-The keep-out on the west edge is free of the block's cells, wires and straps on
-every layer. Place the process monitor (ring oscillators and thermal diode) in
-it, and bring its quiet supply in from the west edge, apart from the block's
-grid. No other signal may cross the keep-out on Metal1 to Metal5. The LEF's
-outline is the full rectangle with no obstruction over the keep-out, so your
-placer must allow the monitor's cells inside the block's outline there.
+The keep-out is the 250 x 250 um square centred on the west edge (x = 0 to
+250 um, y = 797.32 to 1,047.32 um). It is free of the block's cells, wires and
+straps on every layer, and the LEF obstructs it on Metal1 to TopMetal2 like the
+rest of the outline, so that your router keeps its own signals out. Place the
+process monitor (ring oscillators and thermal diode) there as a fixed macro, and
+bring its quiet supply in from the west edge, apart from the block's grid. No
+other signal may cross the keep-out on Metal1 to Metal5.
 
 Pins
 ----
@@ -57,12 +107,12 @@ east              spine                ``out_data[31:0]``, ``out_chan[1:0]``, ``
 east              spine                ``cfg_data[31:0]``, ``cfg_valid``, ``cfg_ready``
 east              spine                ``scan_en``, ``test_mode``, ``scan_in[7:0]``,
                                        ``scan_out[7:0]``
-north, south                           none
+north, south                           supply pins only
 ================  ===================  =======================================================
 
 The sample bus is split around the keep-out, so route the ADC interface's two
-halves to the pins above and below it without crossing it. Pin positions and
-layers are in the LEF.
+halves to the pins above and below it without crossing it. Signal pins are on
+Metal2 and Metal3, and their places are in the LEF.
 
 Configuration after reset
 -------------------------
@@ -123,38 +173,72 @@ Port                  Dir  Use
 ====================  ===  ========================================================
 
 The block has eight chains, from ``scan_in[k]`` to ``scan_out[k]``, and every
-flip-flop is on one of them. The plan, section "Clocks, resets and scan", gives
-the modes and their periods. In ``test_mode`` the ``rst_n`` pin drives every
-reset directly, so hold ``rst_n`` high while you shift. Hold ``scan_en`` and
-``test_mode`` low in operation. Only the shift rate is timed, so apply capture
-clocks at that rate too. The chains exist only in the netlist, where you find
-their order and length. In the RTL ``scan_out`` is tied low.
+flip-flop is on one of them. Chain k passes a segment of the top's flip-flops,
+then a lockup latch (``scan_lockup_k``, open while ``clk`` is low), then chain
+k mod 2 of tuner k / 2, and leaves that tuner's ``scan_out`` for the block's
+pin (run ``release_2``, shift simulation of every chain):
+
+=========  ===================  ===============  =============  ==============
+Chain      Through              Top flip-flops   Tuner chain    Length
+=========  ===================  ===============  =============  ==============
+0, 2, 4,   ``u_tuner0..3``,     200              1,696          1,896
+6          chain 0
+1, 3, 5,   ``u_tuner0..3``,     201              1,697          1,898
+7          chain 1
+=========  ===================  ===============  =============  ==============
+
+In ``test_mode`` the ``rst_n`` pin drives every reset directly, so hold
+``rst_n`` high while you shift. Hold ``scan_en`` and ``test_mode`` low in
+operation. Only the shift rate is timed, so apply capture clocks at that rate
+too. The chains exist only in the netlist. In the RTL ``scan_out`` is tied low.
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views of the routed and signed-off levels in
-``build/handoff/``.
+``make handoff RUN=NAME`` collects the views of the routed and signed-off
+levels in ``build/handoff/``, with ``MANIFEST.rst``, which names every file,
+its size and checksum, the run and the commit. Release 1.0 is run
+``release_2``, whose record gives the manifest.
 
-=========  =====================================================================
-View       Content
-=========  =====================================================================
-GDS        ``ddc_top`` with the tuner as a cell, the same flattened, and
-           ``ddc_tuner`` alone, each with its SRAMs merged in
-LEF        abstract of ``ddc_tuner``, with outline, pins and obstructions
-Liberty    timing models of ``ddc_tuner`` at the slow, typical and fast corners
-netlist    Verilog of ``ddc_top`` and ``ddc_tuner`` after scan insertion and
-           routing
-SPEF       extracted parasitics of both levels, the router's nominal extraction
-           and sign-off's extraction at the slow and fast corners
-SDC        constraints of both levels, one file for each mode
-reports    the tuner's budget table, the rebudget record and the flat timing
-           reports of both modes and corners
-=========  =====================================================================
+=================  ====================================================================
+Folder             Content
+=================  ====================================================================
+``gds/``           ``ddc_top.gds`` with the tuner as a cell, ``ddc_tuner.gds``, and
+                   the top flattened as ``ddc_top_flat.oas`` (OASIS, about 30 MB, read
+                   back and compared with the hierarchical layout by XOR)
+``lef/``           abstracts of ``ddc_top`` and ``ddc_tuner``
+``lib/``           timing models of both levels at the slow, typical and fast corners,
+                   for ``func`` and ``shift`` (``LEVEL_MODE_CORNER.lib``), and the
+                   tuner's set for both modes that the top was signed off with
+                   (``ddc_tuner_CORNER.lib``)
+``netlist/``       Verilog of both levels after scan insertion and routing
+``spef/``          sign-off's extraction of both levels at the slow (max RC) and fast
+                   (min RC) corners
+``sdc/``           constraints of each level and mode, resolved to plain SDC
+``constraints/``   the tuner's partition constraints with its budgets, as sign-off
+                   reads them
+``reports/``       the tuner's port budget table and rebudget record, the flat timing
+                   reports of both modes and corners, and the load check of ``sdc/``
+``logs/``          the logs of the constraint writer and the load check
+=================  ====================================================================
 
 For a flat timing run of the chip, read the top's netlist with the tuner's
-netlist in all four instances, and each level's SPEF, the tuner's by instance
-path. The tuner's Liberty models cover only the paths through its ports.
+netlist in all four instances, and each level's SPEF, the tuner's once for each
+instance path. Flat timing of both levels in ``func`` gives +0.571 ns
+of setup and +0.069 ns of hold slack, and every tuner port lies inside its
+budgets (run ``release_2``).
 
-What has been run and measured so far, and whether the block is signed off,
-stands in the results table of the README.
+What sign-off did not check
+---------------------------
+
+* DRC and LVS treat the SRAMs (both levels) and, at the top, the tuner as black
+  boxes. The tuner is checked in its own run, the SRAMs are the kit's.
+* Metal fill and density are not checked, and the GDS holds no fill.
+* Power leaves out glitches, because the activity comes from a simulation
+  without cell delays.
+* The equivalence of RTL and netlist is a full proof only in part: 232 of the
+  tuner's 10,396 compare points and 45 of the top's 6,380 (the requantizer's
+  multiplier) rest on 20,000 random cycles.
+* Static IR drop only: no dynamic drop and no current density.
+* Each tuner's drop at the top counts at one point of the instance.
+

@@ -484,7 +484,7 @@ spread along its 2,767 um and fed from both ends. Its drop at the middle is
 first width of 2.2 um and 3.9 mV (0.33%) at 5.0 um, so the TopMetal2 straps are
 5.0 um wide. The TopMetal1 straps carry only the top's own 8 mW between
 neighbouring TopMetal2 straps and stay at 2.2 um. With the supply entering at
-the strap ends, sign-off measured 0.432% on VDD with 2.2 um straps and 0.234%
+the strap ends, sign-off measured 0.432% on VDD with 2.2 um straps and 0.239%
 with 5.0 um (run ``top_ir_1``). The project's IR sum adds each tuner's own drop
 to the top's drop at that tuner's supply pins, and the worst sum is 0.31% of the
 3% (same run).

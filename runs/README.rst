@@ -20,6 +20,11 @@ rebudget_1         both levels      flat +1.003     0          flat +0.058  0   
 tuner_signoff_2    sign-off PASS    +1.004          0          +0.079       0         0       421,480
 top_signoff_2      sign-off PASS    +1.786          0          +0.059       0         0       190,145
 release_1          both PASS        as run 2        0          as run 2     0         0       clean rebuild
+tuner_views_1      tuner views      as below        0          as below     0         0       views only
+top_ir_1           top sign-off     +0.570          0          +0.069       0         0       190,030
+decap_1            both PASS        as below        0          as below     0         0       with decaps
+budget_padding_1   both levels      flat +0.571     0          flat +0.069  0         0       see record
+release_2          both PASS        +0.570          0          +0.069       0         0       clean rebuild
 =================  ===============  ==============  =========  ===========  ========  ======  ====================
 
 Areas are cell areas without fillers, except where marked. Hold at placement

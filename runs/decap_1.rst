@@ -16,10 +16,10 @@ run ``release_2`` rebuilt.
 ============================  ==================  ==================
 Figure                        ``ddc_tuner``       ``ddc_top``
 ============================  ==================  ==================
-decap cells                   26,602              30,376
-decap area (um2)              312,735             374,385
-clock tree cells in reach     794 of 795          540 of 547
-macro pin edge probes         33 of 42            412 of 440
+decap cells                   26,602              30,226
+decap area (um2)              312,735             372,464
+clock tree cells in reach     794 of 795          538 of 547
+macro pin edge probes         33 of 42            385 of 440
 densest tiles with a decap    31 of 31            33 of 33
 router markers                0                   0
 sign-off DRC, 862 rules       passed              passed

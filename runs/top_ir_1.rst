@@ -19,7 +19,7 @@ Run                                         VDD               VSS
 ==========================================  ================  ================
 ``top_signoff_2``, ideal along the straps   0.071%            0.066%
 2.2 um straps, fed at the strap ends        0.432% (5.18 mV)  0.413% (4.95 mV)
-5.0 um straps, fed at the strap ends        0.237% (2.85 mV)  0.214% (2.57 mV)
+5.0 um straps, fed at the strap ends        0.239% (2.86 mV)  0.214% (2.57 mV)
 ==========================================  ================  ================
 
 The last row is the top's whole sign-off on the layout that ``release_2``
@@ -27,7 +27,7 @@ rebuilt. Its notes read::
 
     PASS  ir           2 of 2 items passed
             note: static, with ideal supplies: VDD at the 46 points of power.sources; VSS at the 49 points of power.sources
-    drop/VDD 0.23742 % (at most 1), 2.85 mV at rebuffer4201 (998.858, 1085.31)
+    drop/VDD 0.23867 % (at most 1), 2.86 mV at rebuffer4201 (998.858, 1085.31)
 
 The worst VDD drop sits in the spine just east of FIFO pair A, about as far
 from both edges as the top's own logic gets.
@@ -39,7 +39,7 @@ rail and instance:
 =====  ========  ========  =======  =======  =======
 Rail   Instance  Tuner mV  Top mV   Sum mV   Sum %
 =====  ========  ========  =======  =======  =======
-VDD    u_tuner3  0.948     2.773    3.721    0.310
+VDD    u_tuner3  0.948     2.774    3.722    0.310
 VSS    u_tuner1  0.725     2.572    3.297    0.275
 =====  ========  ========  =======  =======  =======
 

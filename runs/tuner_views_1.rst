@@ -30,4 +30,8 @@ The top's route stage now reports the worst shift path through each of the 16
 tuner scan pins, in ``build/ddc_top/reports/8_route.shift_slow.scan_pins.txt``
 and ``shift_fast``. All 16 are timed at both corners. Every ``scan_in`` path
 starts at its lockup latch, and every ``scan_out`` path ends at its top
-``scan_out`` pin. The figures of the release layout stand in ``release_2``.
+``scan_out`` pin. On the layout of ``release_2`` the worst setup slack through
+a ``scan_in`` is +17.83 ns (``u_tuner0/scan_in[0]``, slow corner) and the worst
+hold slack through a ``scan_out`` is +0.389 ns (``u_tuner0/scan_out[1]``, fast
+corner). The top's sign-off times the same pins in its ``shift`` mode through
+this view set and passes.

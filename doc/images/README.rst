@@ -9,5 +9,6 @@ after a run that the run records name.
 ==========================  =====================================  ==================
 Picture                     Stage                                  Run
 ==========================  =====================================  ==================
-``ddc_tuner_route.png``     routed tuner, final DEF                ``tuner_route_1``
+``ddc_top_route.png``       routed top, final DEF                  ``release_2``
+``ddc_tuner_route.png``     routed tuner, final DEF                ``release_2``
 ==========================  =====================================  ==================
