@@ -16,6 +16,8 @@ if {$ntaps ne "" && $level ne "ddc_tuner"} {
 }
 
 set root [file normalize [file join [file dirname [info script]] ..]]
+# A patched copy of the sources (the ECO's) stands in for rtl/ when RTL_ROOT names it
+set rtl_root [expr {[info exists ::env(RTL_ROOT)] ? [file normalize $::env(RTL_ROOT)] : $root}]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 file mkdir $out
@@ -59,13 +61,13 @@ set_design_rules -same_polarity
 set_keep_hierarchy -all
 
 # Sources
-set files [lsort [glob $root/rtl/common/*.sv]]
-lappend files {*}[lsort [glob $root/rtl/tuner/*.sv]]
-set includes [list $root/rtl/tuner]
+set files [lsort [glob $rtl_root/rtl/common/*.sv]]
+lappend files {*}[lsort [glob $rtl_root/rtl/tuner/*.sv]]
+set includes [list $rtl_root/rtl/tuner]
 set options {}
 if {$level eq "ddc_top"} {
-    lappend files {*}[lsort [glob $root/rtl/top/*.sv]]
-    lappend includes $root/rtl/top
+    lappend files {*}[lsort [glob $rtl_root/rtl/top/*.sv]]
+    lappend includes $rtl_root/rtl/top
     lappend options -blackbox ddc_tuner
 }
 if {$ntaps ne ""} {
