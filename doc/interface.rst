@@ -24,7 +24,8 @@ Port               Dir  Width   Meaning
 ``adc_data``       in   24      sample pair: ``[11:0]`` first sample, ``[23:12]``
                                 second sample, two's complement
 ``adc_valid``      in   1       the pair is valid
-``out_data``       out  32      I in ``[31:16]``, Q in ``[15:0]``, two's complement
+``out_data``       out  32      I in ``[31:16]``, Q in ``[15:0]``, two's complement;
+                                a loss marker's Q is an unsigned count
 ``out_chan``       out  2       channel of ``out_data``
 ``out_valid``      out  1       output word valid
 ``out_ready``      in   1       demodulator takes the word
@@ -68,9 +69,10 @@ framer serves the non-empty channel FIFOs in turn (round robin, from channel 0
 after reset, continuing after the channel last served). A receiver must sort
 the words by ``out_chan`` and must not depend on the interleaving.
 
-The word ``{16'h8000, 16'h8000}`` (I and Q both at -32768) is a loss marker.
-The requantizer saturates symmetrically to plus or minus 32767, so no sample
-carries this value.
+A word whose I half is ``16'h8000`` (-32768) is a loss marker. The
+requantizer saturates symmetrically to plus or minus 32767, so no sample has
+this I value. The marker's Q half is an unsigned count, described under "Loss
+and ordering".
 
 Configuration stream
 ~~~~~~~~~~~~~~~~~~~~
@@ -84,17 +86,69 @@ tuner's write queue is full.
 Loss and ordering
 ~~~~~~~~~~~~~~~~~
 
-Each channel FIFO holds 256 words. Four channels fill 40% of the output link,
-so the FIFOs drain after a stall of the demodulator. A sample slot is the set
-of samples of the enabled channels that leave the tuners in one cycle (one slot
-every 10 cycles). A slot is dropped in every enabled channel when any enabled
-channel's FIFO lacks room for the words that the slot would write into it. A
-channel with a marker pending needs room for two words, others for one. After
-a drop every enabled channel has a marker pending. A slot that is not dropped
-writes, to each enabled channel, first its marker if one is pending and then
-its sample. Disabled channels take no part in the decision. The channels
-therefore always keep equal sample counts, and each gap shows as exactly one
-marker in every enabled channel.
+Each channel FIFO holds 256 words, its head register included. Four channels
+fill 40% of the output link, so the FIFOs drain after a stall of the
+demodulator. A sample slot is the set of samples of the enabled channels that
+leave the tuners in one cycle (one slot every 10 cycles). A channel is enabled
+in a slot when its tuner marks the slot's sample valid, as "Channel enable"
+describes.
+
+A slot is dropped in every enabled channel when any enabled channel's FIFO
+lacks room for the words that the slot would write into it. A channel with a
+marker pending needs room for two words, others for one. Room is judged in the
+cycle in which the slot's samples arrive at the top, from the words that the
+FIFO holds in that cycle. A word that the framer takes in that cycle still
+counts, and the word held at ``out_data`` does not. Disabled channels take no
+part in the decision. A slot that is not dropped writes, to each enabled
+channel, first its marker if one is pending and then its sample.
+
+A marker is ``{16'h8000, count}``. The count is the number of slots dropped in
+that channel since the last sample written to it. Only slots in which the
+channel was enabled are counted, so the count is the number of the channel's
+own samples that were lost. It is unsigned, at least 1, and saturates at
+65535, which therefore means 65535 or more. A marker is recognized by its I
+half alone.
+
+Channels that stay enabled through a gap drop the same slots, so each of them
+shows exactly one marker for the gap, all with the same count, and they keep
+equal sample counts. For such a channel the sample after a marker with count n
+is the (n + 1)-th slot after the sample before it, so you keep its place on the
+common time base by adding the count at each marker. Around a change of the
+enable the count covers only the slots in which the channel was enabled, and
+you place the channel from the slot of the enable, which the configuration
+gives.
+
+The count starts with the first slot that is dropped while no marker is
+pending, and it is written and cleared with the marker. The cases where the
+enable changes or a reset comes during a gap are these:
+
+=============================================  ==============================================
+Case                                           Outcome
+=============================================  ==============================================
+Channel enabled in a slot that is dropped      It gets a marker pending. Its first word is
+                                               that marker, which counts the slots dropped
+                                               from its enable on, at most as many as in the
+                                               channels that were enabled already.
+Channel disabled with a marker pending         It keeps the marker pending with its count.
+                                               Slots while it is disabled are not counted.
+Disabled channel with a marker pending         Slots dropped after it is enabled again add to
+enabled again                                  the same count, which can then cover two gaps.
+                                               The marker is written ahead of its first
+                                               sample after the enable, also when the gap
+                                               ended while it was disabled.
+Gap of 65535 slots or more                     The count is 65535, and the channel's place on
+                                               the time base is lost. You can bound the gap by
+                                               the time for which you held ``out_ready`` low.
+Reset during a gap                             Every pending marker and count is cleared with
+                                               the FIFOs, and no marker shows the gap. The
+                                               demodulator must take the same reset and start
+                                               its sample counts again with it.
+=============================================  ==============================================
+
+Release 1.0 wrote ``{16'h8000, 16'h8000}`` for every marker. A receiver that
+compares the whole word with that value must be changed for release 1.1, since
+it would take most markers as samples. The FIFO room, the drop decision and
+the place of the marker in the stream are the same in both releases.
 
 Reset
 -----
@@ -217,7 +271,8 @@ Channel enable
 
 The data path of every tuner runs from reset whether its channel is enabled or
 not, so the four channels keep a common sample timing. The enable takes effect
-at the next output boundary after the write reaches the tuner and only gates
+at the next output boundary after the write leaves the tuner's write queue,
+which tap words ahead of it can hold for a few cycles, and only gates
 ``iq_valid`` and ``pwr_valid``. A disabled channel writes nothing into its FIFO,
 does not update its AGC loop and takes no part in the loss decision.
 
@@ -247,9 +302,10 @@ Top register write behind queued tuner words   The top write applies when the de
                                                which can be before earlier words reach a
                                                stalled tuner (the order across targets is
                                                free).
-A FIFO full at a sample slot                   The slot is dropped in every enabled channel,
-                                               then one marker per channel (see "Loss and
-                                               ordering").
+An enabled channel's FIFO lacks room at a      The slot is dropped in every enabled channel.
+sample slot                                    Each writes one marker ahead of its next
+                                               sample, which counts its dropped slots (see
+                                               "Loss and ordering").
 Reset in mid-packet                            The rest of the packet is discarded as the
                                                decoder searches for the next sync word.
 Header with a bit flipped                      The command word fails the CRC (every single

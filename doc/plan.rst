@@ -595,3 +595,56 @@ left it). Both levels reached GDS and a whole sign-off run with it, and no
 report, review or failing test called for a further RTL change. From the freeze
 on, an RTL change needs a reason from a report, a review or a failing test,
 named in its commit, and sign-off's coverage check runs on every landing.
+
+Release 1.1: the marker count as an ECO
+---------------------------------------
+
+Release 1.1 puts each channel's count of dropped slots into the Q half of its
+loss marker (interface, "Loss and ordering"). The 1.0 layout is frozen, so the
+change is made as an ECO on the routed 1.0 top database that ``make`` rebuilds.
+The 1.0 RTL, model, testbench and scripts stay as they are. The changes to
+them stand as patches in ``eco/``, which ``make eco-src`` applies to a copy in
+``build/eco/src``. The tuner is not touched.
+
+The RTL patch adds a 16-bit count for each channel in ``u_requant``
+(``lost_q``). A slot that is dropped while the channel's ``iq_valid`` is high
+adds one, up to 65535. The count is cleared in the cycle after arrival, which
+carries only marker writes, when the channel's marker is written. In that same
+cycle each FIFO's write data takes its own count as the Q half, so the four
+FIFOs no longer share one write bus. No existing register changes its next
+state.
+
+Synthesis of the patched RTL gives 7,335 cells against 6,920 for 1.0 (415
+more, 64 of them flip-flops). Compared in functional mode with the routed 1.0
+netlist, by 8,192 random patterns on every register and macro input, 256
+endpoints differ or are new: the D, clock and reset pins of the 64 count
+registers and bits 15 to 0 of the four FIFO SRAMs' ``A_DIN``. Their fan-in
+cones hold 385 gates, where three nets that the 1.0 netlist already computes
+are reused. The ECO therefore copies 449 cells into the database.
+
+The ECO's own goals follow from that size:
+
+===================  =====  =====================================================
+Figure               Goal   Derivation
+===================  =====  =====================================================
+``cells_added``      1,500  449 cells times 1.62, the growth from synthesis to
+                            the routed 1.0 top (ties, buffers, hold padding),
+                            is 728. Up to as many fill and decap cells are put
+                            back in the gaps that the new cells leave.
+``cells_moved``      0      Every cell of the 1.0 layout keeps its place.
+``nets_rerouted``    1,500  About 450 new nets, 64 new SRAM data nets, the 64
+                            old ones, and some 60 nets that gain loads, times
+                            1.6 for repair, plus the neighbours that the router
+                            rips up.
+===================  =====  =====================================================
+
+The 64 new registers are scan flip-flops and join the top's eight scan
+segments, eight in each, next to the segment flop nearest to them. A segment
+then holds 208 or 209 top flops, and each chain 1,904 or 1,906. Leaving them
+out would leave the counts and their 385 gates without a scan test.
+
+The changed top has its own sign-off configuration, ``signoff/ddc_top_eco.toml``.
+It includes the same locked limits as the 1.0 top, reads the patched RTL and
+the patched netlist, and holds the goals above. Its ``[frozen]`` table starts
+from the routed 1.0 database and keeps the ports, pins, pin order, outline,
+placement and clock tree.
