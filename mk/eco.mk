@@ -54,3 +54,83 @@ $(ECO_NETLIST): $(ECO_SYNTH)/synth.stamp
 	    > $(ECO_SYNTH)/synth.log 2>&1; status=$$?; tail -5 $(ECO_SYNTH)/synth.log; exit $$status
 
 synth-eco: $(ECO_NETLIST)
+
+# Cones of the changed endpoints, against the routed 1.0 netlist in functional mode
+ECO_BUILD := build/ddc_top_eco
+ECO_FROM := build/ddc_top
+ECO_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+	build/ddc_tuner/ddc_tuner_slow.lib
+
+HELP_TARGETS += eco-cones eco-top
+
+.PHONY: eco-cones eco-top
+
+$(ECO_BUILD)/cones.stamp: eco-force $(ECO_NETLIST) $(ECO_FROM)/final.v
+	@scripts/content_stamp.sh $@ scripts/eco_cones.py $(ECO_NETLIST) $(ECO_FROM)/final.v $(ECO_LIBS)
+
+$(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/cones.stamp
+	@mkdir -p $(ECO_BUILD)
+	python3 scripts/eco_cones.py --old $(ECO_FROM)/final.v --new $(ECO_NETLIST) \
+	    $(foreach lib,$(ECO_LIBS),--lib $(lib)) --hold scan_en=0 --hold test_mode=0 \
+	    --inserted 'scan_out*' --inserted '*/SCD' --inserted '*/SCE' --inserted 'scan_lockup_*' \
+	    --inserted 'u_tuner*/scan_in*' --out $@ --report $(ECO_BUILD)/cones.txt
+
+eco-cones: $(ECO_BUILD)/cones.tcl
+
+# The ECO's steps in one session on the routed 1.0 database
+ECO_ENV = TOP_BUILD=$(ECO_BUILD) ECO_START=$(ECO_FROM)/8_route.odb TUNER_LEF=$(TUNER_LEF) TUNER_LIB=$(TUNER_LIB)
+
+$(ECO_BUILD)/eco.stamp: eco-force $(ECO_BUILD)/cones.tcl $(ECO_FROM)/8_route.odb
+	@scripts/content_stamp.sh $@ $(sort $(wildcard flow/eco/*.tcl)) flow/top/settings.tcl $(TOP_TIMING) \
+	    flow/common/stage.tcl flow/common/scan.tcl flow/common/scan_levels.tcl $(TOP_SDC) \
+	    $(ECO_BUILD)/cones.tcl $(ECO_FROM)/8_route.odb $(TOP_VIEWS)
+
+$(ECO_BUILD)/final.def: $(ECO_BUILD)/eco.stamp
+	@echo "layout: ddc_top ECO, log in $(ECO_BUILD)/eco.log"
+	$(ECO_ENV) THREADS=$(TOP_ROUTE_THREADS) $(PNR) flow/eco/run.tcl $(ECO_BUILD)/eco.log > /dev/null 2>&1 \
+	    || { rm -f $@; tail -30 $(ECO_BUILD)/eco.log; exit 1; }
+	@grep -E '^(ddc_top|stage):' $(ECO_BUILD)/eco.log || true
+
+$(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef: $(ECO_BUILD)/final.def
+	@test -s $@ || { echo "layout: $@ was not written"; exit 1; }
+
+eco-top: $(ECO_BUILD)/final.def
+	@cat $(ECO_BUILD)/reports/eco_7.timing.txt
+
+# GDS of the changed top, from its final DEF as for 1.0
+ECO_GDS_STAMP_INPUTS = $(ECO_BUILD)/final.def flow/common/gds.py flow/common/gds_blocks.py $(TUNER_LEF) $(TUNER_GDS)
+
+HELP_TARGETS += gds-eco gds-eco-flat signoff-eco
+
+.PHONY: gds-eco gds-eco-flat signoff-eco
+
+$(ECO_BUILD)/gds.stamp: eco-force $(ECO_BUILD)/final.def
+	@scripts/content_stamp.sh $@ $(ECO_GDS_STAMP_INPUTS)
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.stamp
+	$(TOP_PYTHON) flow/common/gds.py --def $(ECO_BUILD)/final.def --top ddc_top \
+	    $(foreach lef,$(abspath $(TOP_LEFS)),--lef $(lef)) $(foreach gds,$(TOP_GDS_CELLS),--gds $(gds)) \
+	    --map $(TOP_PLATFORM)/sg13g2.map --out $@
+	$(TOP_PYTHON) flow/common/gds_blocks.py --gds $@ --top ddc_top --lef $(TUNER_LEF) || { rm -f $@; exit 1; }
+
+$(ECO_BUILD)/final_flat.oas: $(ECO_BUILD)/final.gds flow/common/flatten.py
+	$(TOP_PYTHON) flow/common/flatten.py --gds $(ECO_BUILD)/final.gds --top ddc_top --out $@
+
+gds-eco: $(ECO_BUILD)/final.gds
+
+gds-eco-flat: $(ECO_BUILD)/final_flat.oas
+
+signoff-eco: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds $(ECO_NETLIST)
+	signoff run signoff/ddc_top_eco.toml --out build/signoff/ddc_top_eco
+
+# The frozen table's exceptions for the cells that the ECO removed, printed for the configuration
+HELP_TARGETS += eco-except
+
+.PHONY: eco-except
+
+eco-except: $(ECO_BUILD)/final.def
+	@python3 -c 'import sys; names = [line.strip() for line in open(sys.argv[1]) if line.strip()]; \
+	    print("# %d cells that the ECO left driving nothing, listed by make eco-except from %s" % (len(names), sys.argv[1])); \
+	    print("except = [" + ", ".join("\"%s\"" % name for name in names) + ", \"u_requant.lost_q*\"]")' \
+	    $(ECO_BUILD)/eco_removed.txt
