@@ -86,6 +86,32 @@ proc segment_flops {block source lockup_master} {
     }
 }
 
+# Connect a scan input to the net of a scan output, through buffers on a long way
+# Global routing puts a long scan link at half the capacitance that extraction finds, so
+# repair would leave it alone. Each buffer drives at most scan_link_length of it.
+set scan_link_buffers 0
+proc link_scan {block net driver input} {
+    global scan_link_length scan_link_buffer eco_prefix scan_link_buffers
+    lassign [inst_center [$driver getInst]] x0 y0
+    lassign [inst_center [$input getInst]] x1 y1
+    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]
+    set count [expr {int($length / $scan_link_length)}]
+    set master [[ord::get_db] findMaster $scan_link_buffer]
+    for {set step 1} {$step <= $count} {incr step} {
+        set name ${eco_prefix}_scan_buffer_$scan_link_buffers
+        set buffer [odb::dbInst_create $block $master $name]
+        set fraction [expr {double($step) / ($count + 1)}]
+        $buffer setLocation [expr {int($x0 + ($x1 - $x0) * $fraction)}] [expr {int($y0 + ($y1 - $y0) * $fraction)}]
+        $buffer setPlacementStatus PLACED
+        reconnect [cell_input $buffer] $net
+        set net [odb::dbNet_create $block ${name}_net]
+        [cell_output $buffer] connect $net
+        touch_net $net
+        incr scan_link_buffers
+    }
+    reconnect $input $net
+}
+
 # Cut the new flops into groups along x
 set sorted {}
 foreach flop $new_flops {
@@ -169,13 +195,22 @@ foreach splice $splices {
     }
     set target_input [$target findITerm SCD]
     set source [$target_input getNet]
+    set driver [net_driver $source]
     foreach flop $order {
-        reconnect [$flop findITerm SCD] $source
+        link_scan $block $source $driver [$flop findITerm SCD]
         set source [[$flop findITerm Q] getNet]
+        set driver [$flop findITerm Q]
     }
-    reconnect $target_input $source
+    link_scan $block $source $driver $target_input
     stage_log "segment [lindex [lindex $scan_chains $s] 0]: [llength $order] new flops ahead of [$target getName]"
 }
+stage_log "$scan_link_buffers buffers on long scan links"
+
+# Legalize the link buffers
+set locked [lock_start $block]
+detailed_placement
+unlock_start $locked
+check_placement -verbose
 set lengths [trace_scan_segments $scan_chains $lockup_latch $lockup_gate $scan_enable]
 stage_log "segments of $lengths top flops"
 save_stage $build_dir eco_3_hookup

@@ -23,3 +23,7 @@ set new_fill_prefix ECO_FILLER_
 # Scan
 # Eight new flops join each of the eight top segments, next to the segment flop nearest to them.
 set eco_scan_groups 8
+# Extraction puts about 0.25 fF on a um of a long link, against a 300 fF limit at the flop's
+# output, so a buffer drives at most 400 um of it.
+set scan_link_length 400.0
+set scan_link_buffer sg13g2_buf_2
