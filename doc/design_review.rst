@@ -156,3 +156,113 @@ documents. Their fix column starts with the outcome.
      - ``make xcheck-rtl`` and ``make xcheck-tuner``: no unknown control
        output after reset, from unknown memories. The estimator's unit
        bench checks the restart.
+
+Release 1.1: the marker count
+-----------------------------
+
+The changed parts of the interface document (the marker paragraph of "Output
+stream", "Loss and ordering" and its table, and the outcome row for a FIFO
+without room) were read against the requirements by a reviewer who had no part
+in them and got only those two documents. Each finding came with a failing
+case. The count itself, which covers only the slots in which the channel was
+enabled and saturates at 65535, stayed as the release asks. The fixes changed
+the text around it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A channel enabled two slots into a five-slot gap writes a count of 3
+       while the others write 5, and a channel that keeps a marker pending
+       while disabled writes a count that is no slot distance. The text
+       claimed that adding the counts keeps every channel on one time base.
+     - high
+     - The claim now covers channels that stay enabled through a gap. Around
+       a change of the enable the count covers the channel's enabled slots
+       only, and the channel is placed from the slot of its enable. The count
+       stays the number of the channel's own lost samples, since a disabled
+       channel loses none.
+     - Bench run ``test=markers``: enables, disables and re-enables during
+       and after a gap, every count equal to the loss model's.
+   * - E2
+     - A stall of 7 ms gives 65535 in every channel, and a gap of exactly
+       65535 slots gives the same word, while the table named only gaps of
+       more than 65535.
+     - high
+     - The row reads "65535 or more", says that the channel's place is then
+       lost, and that the gap can be bounded by the time for which
+       ``out_ready`` was held low. The count saturates as the release
+       specifies. A wrapping count was not taken, since a receiver that does
+       not bound its stalls would read a long gap as a short one.
+     - Bench run ``test=saturation``: a gap of more than 65535 slots, count
+       65535 in every enabled channel.
+   * - E3
+     - A receiver that found markers by comparing the whole word with the
+       1.0 value takes ``32'h8000_0001`` as a sample and misses the gap.
+     - high
+     - A marker is recognized by its I half alone, and the document and the
+       integration notes say that a receiver comparing the whole word must be
+       changed for release 1.1. No mode bit keeps the 1.0 word.
+     - Every bench run of the patched bench finds markers by the I half.
+   * - E4
+     - A reset during a stall empties the FIFOs without a marker, and a
+       demodulator on another reset keeps counting.
+     - medium
+     - The table states that the demodulator must take the same reset and
+       start its sample counts again with it.
+     - Bench run ``test=markers``: a reset in a long gap, no marker after
+       it, and the first gap after it counts from 1.
+   * - E5
+     - "Equal sample counts" and "exactly one marker per gap" failed for a
+       channel enabled during a gap, or disabled in one gap and enabled in the
+       next (one marker covering both).
+     - medium
+     - Both statements are limited to channels that stay enabled through the
+       gap. The table says that one count can cover two gaps.
+     - Bench run ``test=markers``.
+   * - E6
+     - The outcome row named a full FIFO, while a FIFO with 255 words and a
+       marker pending also drops the slot.
+     - medium
+     - The row now reads "An enabled channel's FIFO lacks room".
+     - Bench runs ``test=loss`` and ``test=markers`` (single dropped slots
+       under a throttled link, where markers are pending).
+   * - E7
+     - The text did not say when room is judged, so two designs could drop
+       different slots.
+     - medium
+     - Room is judged in the cycle in which the slot's samples arrive, from
+       the words that the FIFO holds in that cycle, its head register
+       included. A word taken in that cycle still counts, and the word held
+       at ``out_data`` does not.
+     - Bench run ``test=loss`` holds the words kept through a stall to 256
+       to 258, which does not pin the cycle. The rule was read from the RTL
+       (``channel_fifo``), and no run checks it to the cycle.
+   * - E8
+     - The cycle at which an enable takes effect was not given, and the
+       marker now depends on it.
+     - medium
+     - "Channel enable" says that the enable acts at the first output
+       boundary after the write leaves the tuner's write queue, and the count
+       follows the slots in which ``iq_valid`` is high.
+     - Bench run ``test=markers`` times each enable write with the link idle,
+       so that it lands in a known slot.
+   * - E9
+     - The port table called all of ``out_data`` two's complement, so a count
+       of 40,000 read as -25,536.
+     - low
+     - The ``out_data`` row says that a marker's Q half is an unsigned count.
+     - Document change only.
+   * - E10
+     - "Enabled during a gap" was undefined at the gap's last slot, and
+       "fewer" failed when both counts saturate.
+     - low
+     - The row now reads "Channel enabled in a slot that is dropped" and "at
+       most as many".
+     - Bench run ``test=markers``.

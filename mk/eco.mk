@@ -134,3 +134,20 @@ eco-except: $(ECO_BUILD)/final.def
 	    print("# %d cells that the ECO left driving nothing, listed by make eco-except from %s" % (len(names), sys.argv[1])); \
 	    print("except = [" + ", ".join("\"%s\"" % name for name in names) + ", \"u_requant.lost_q*\"]")' \
 	    $(ECO_BUILD)/eco_removed.txt
+
+# Equivalence of the changed top's netlist with the patched RTL, the tuners as boxes
+HELP_TARGETS += equiv-eco-final
+
+.PHONY: equiv-eco-final
+
+$(ECO_BUILD)/equiv_final.stamp: eco-force $(ECO_BUILD)/final.v $(ECO_NETLIST)
+	@scripts/content_stamp.sh $@ $(ECO_BUILD)/final.v $(ECO_SYNTH)/sources.f tools/equiv.sh \
+	    $(sort $(wildcard $(ECO_SRC)/rtl/*/*.sv $(ECO_SRC)/rtl/*/*.svh))
+
+$(ECO_BUILD)/equiv_final/passed: $(ECO_BUILD)/equiv_final.stamp
+	@rm -f $@
+	SYNTH=$(SYNTH) EQUIV=$(EQUIV) THREADS=$(THREADS) \
+	    tools/equiv.sh ddc_top $(ECO_BUILD)/final.v $(ECO_SYNTH) $(ECO_BUILD)/equiv_final
+	@touch $@
+
+equiv-eco-final: $(ECO_BUILD)/equiv_final/passed
