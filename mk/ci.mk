@@ -4,17 +4,20 @@ CI_OUT := build/ci
 
 HELP_TARGETS += ci
 
-.PHONY: ci ci-checks ci-units ci-function-top ci-function-tuner ci-flow-tuner ci-early-top
+.PHONY: ci ci-checks ci-units ci-function-top ci-function-tuner ci-flow-tuner ci-early-top ci-function-eco \
+	ci-early-eco
 
 # Run the groups side by side, keep going past a failure, and fail at the end
 ci:
 	@mkdir -p $(CI_OUT)
 	@echo "ci: started $$(date -u +%H:%M:%S)"
-	$(MAKE) --no-print-directory -k -j5 -O ci-checks ci-units ci-function-top ci-function-tuner ci-flow-tuner ci-early-top
+	$(MAKE) --no-print-directory -k -j6 -O ci-checks ci-units ci-function-top ci-function-tuner ci-flow-tuner ci-early-top \
+		ci-function-eco ci-early-eco
 	@echo "ci: passed $$(date -u +%H:%M:%S)"
 
 # Own checks that need no layout
-ci-checks: model-test cases-check check-floorplan-selftest check-ntaps latency supply-sources-selftest ir-stack-selftest
+ci-checks: model-test cases-check check-floorplan-selftest check-ntaps latency supply-sources-selftest ir-stack-selftest \
+	eco-model-test lef-pins-selftest
 
 ci-units: unit-front unit-fir unit-config unit-power unit-top
 
@@ -36,3 +39,10 @@ ci-flow-tuner: place-tuner
 # Top constraints on its synthesized netlist
 ci-early-top: synth-top
 	signoff run signoff/ddc_top.toml --early build/synth-top/ddc_top.v --out $(CI_OUT)/early-top
+
+# Release 1.1: the patched bench, mutants and coverage, and the patched top's constraints
+ci-function-eco: eco-cases
+	signoff run signoff/ddc_top_eco.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function-eco
+
+ci-early-eco: synth-eco
+	signoff run signoff/ddc_top_eco.toml --early $(ECO_NETLIST) --out $(CI_OUT)/early-eco

@@ -4,7 +4,8 @@ HELP_TARGETS += signoff own-checks
 
 .PHONY: signoff own-checks
 
-# Rebuild every level to GDS, sign off the tuner before the top, then run the own checks
+# Rebuild every level to GDS, sign off the tuner, the 1.0 top and the changed top of release 1.1
+# in that order, then run the own checks of both tops
 # Every step runs even after a failure, so that one run lists every miss.
 signoff:
 	@status=0; \
@@ -12,7 +13,9 @@ signoff:
 	signoff run signoff/ddc_tuner.toml --out build/signoff/ddc_tuner || status=1; \
 	$(MAKE) --no-print-directory route-top gds-top gds-top-flat equiv-top-final || status=1; \
 	signoff run signoff/ddc_top.toml --out build/signoff/ddc_top || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-cases eco-top gds-eco gds-eco-flat equiv-eco-final || status=1; \
+	signoff run signoff/ddc_top_eco.toml --out build/signoff/ddc_top_eco || status=1; \
+	$(MAKE) --no-print-directory -k own-checks eco-own-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: at least one step failed"; fi; \
 	exit $$status
 
