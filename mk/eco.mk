@@ -151,3 +151,19 @@ $(ECO_BUILD)/equiv_final/passed: $(ECO_BUILD)/equiv_final.stamp
 	@touch $@
 
 equiv-eco-final: $(ECO_BUILD)/equiv_final/passed
+
+# Pictures of the changed top: routed, and the new cells against the 1.0 ones
+HELP_TARGETS += eco-pictures
+
+.PHONY: eco-pictures
+
+$(ECO_BUILD)/route.png: $(ECO_BUILD)/final.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(TOP_LEFS)" DEF=$(ECO_BUILD)/final.def IMAGE=$@ WIDTH=640 \
+	    openroad -exit -no_splash -threads $(THREADS) flow/common/picture.tcl > $(ECO_BUILD)/picture.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/picture.log; exit 1; }
+	@test -s $@ || { echo "picture: $@ was not written"; exit 1; }
+
+$(ECO_BUILD)/eco_cells.png: $(ECO_BUILD)/final.def $(ECO_FROM)/final.def scripts/eco_picture.py
+	python3 scripts/eco_picture.py --start $(ECO_FROM)/final.def --final $(ECO_BUILD)/final.def --out $@
+
+eco-pictures: $(ECO_BUILD)/route.png $(ECO_BUILD)/eco_cells.png
