@@ -1,15 +1,16 @@
 # Top-level testbench, case data and latency test
 
-BENCH_DIR   := build/bench
+BENCH_DIR   ?= build/bench
+BENCH_RTL_ROOT ?= rtl
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_CELLS := tb/cells/sg13g2_slgcp_1.sv \
                $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                $(SRAM_MODELS)/RM_IHPSG13_1P_1024x32_c2_bm_bist.v \
                $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v
-BENCH_RTL   := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tuner/*.sv)) \
-               $(sort $(wildcard rtl/top/*.sv))
-BENCH_INC   := -Irtl/tuner
+BENCH_RTL   := $(sort $(wildcard $(BENCH_RTL_ROOT)/common/*.sv)) $(sort $(wildcard $(BENCH_RTL_ROOT)/tuner/*.sv)) \
+               $(sort $(wildcard $(BENCH_RTL_ROOT)/top/*.sv))
+BENCH_INC   := -I$(BENCH_RTL_ROOT)/tuner
 BENCH_TESTS := workload agc ready tapsel config loss headers reset enable
 BENCH_PERIOD := +period_ns=9.765625
 VERILATOR_FLAGS := --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style \

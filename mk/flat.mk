@@ -2,7 +2,7 @@
 
 HELP_TARGETS += flat-timing budget-table
 
-FLAT_BUILD := build/flat
+FLAT_BUILD ?= build/flat
 FLAT_SCRIPT := scripts/flat_timing.tcl
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
@@ -34,9 +34,12 @@ FLAT_TOP_DB_placed := build/ddc_top/4_place.odb
 FLAT_TOP_DB_grt := build/ddc_top/7_grt.odb
 FLAT_TOP_NETLIST_placed := build/ddc_top/4_place.v
 FLAT_TOP_NETLIST_grt := $(FLAT_BUILD)/top_grt.v
-FLAT_TOP_NETLIST_routed := build/ddc_top/final.v
+FLAT_TOP_NETLIST_routed ?= build/ddc_top/final.v
 FLAT_ESTIMATE_SPEF := $(FLAT_BUILD)/top_$(FLAT_TOP).spef
-flat_top_spef = $(if $(filter routed,$(FLAT_TOP)),$(call flat_spef,ddc_top,$(FLAT_SPEF_$(1))),$(FLAT_ESTIMATE_SPEF))
+
+# The routed top's parasitics are looked up under build/ and build/signoff/ by this name
+FLAT_TOP_LEVEL ?= ddc_top
+flat_top_spef = $(if $(filter routed,$(FLAT_TOP)),$(call flat_spef,$(FLAT_TOP_LEVEL),$(FLAT_SPEF_$(1))),$(FLAT_ESTIMATE_SPEF))
 
 .PHONY: flat-timing budget-table flat-runs
 
@@ -93,7 +96,9 @@ flat-timing: flat-runs
 	@cat $(FLAT_BUILD)/summary.txt
 
 # Port budgets against the flat figures of the functional mode
+BUDGET_TABLE_OUT ?= doc/budget_table.rst
+
 budget-table: flat-timing
 	python3 scripts/budget_table.py --sdc constraints/ddc_tuner.func.sdc --top-sdc constraints/ddc_top.func.sdc \
 		--netlist $(FLAT_TUNER_NETLIST) --setup $(FLAT_BUILD)/func_slow.rpt --hold $(FLAT_BUILD)/func_fast.rpt \
-		--out doc/budget_table.rst
+		--out $(BUDGET_TABLE_OUT)

@@ -3,7 +3,7 @@
 HELP_TARGETS += ir-stack ir-stack-selftest
 
 IR_STACK_CHECK := scripts/ir_stack.py
-IR_STACK_BUILD := build/ir_stack
+IR_STACK_BUILD ?= build/ir_stack
 IR_STACK_CASES := tests/cases/ir_stack
 IR_STACK_TUNER ?= build/signoff/ddc_tuner/ir
 IR_STACK_TOP ?= build/signoff/ddc_top/ir

@@ -3,7 +3,13 @@
 SCAN_BUILD ?= build/scan
 SCAN_TUNER_NETLIST ?= build/ddc_tuner/final.v
 SCAN_TOP_NETLIST ?= build/ddc_top/final.v
-SCAN_ENV = SIM=$(SIM) SCAN_BUILD=$(SCAN_BUILD)
+SCAN_FLOW_REPORT ?=
+XCHECK_RTL_ROOT ?=
+XCHECK_RTL_LEVELS ?= tuner top
+
+# Optional settings reach the scripts only when they are set
+scan_optional = $(if $($(1)), $(1)=$($(1)))
+SCAN_ENV = SIM=$(SIM) SCAN_BUILD=$(SCAN_BUILD)$(call scan_optional,SCAN_FLOW_REPORT)$(call scan_optional,XCHECK_RTL_ROOT)
 
 HELP_TARGETS += scan-shift-tuner scan-shift-top xcheck-tuner xcheck-top xcheck-rtl
 
@@ -24,6 +30,6 @@ xcheck-top:
 
 xcheck-rtl:
 	@status=0; \
-	for level in tuner top; do \
+	for level in $(XCHECK_RTL_LEVELS); do \
 	  $(SCAN_ENV) scripts/reset_xcheck.sh $$level rtl || status=1; \
 	done; exit $$status

@@ -5,6 +5,7 @@ HELP_TARGETS += supply-sources supply-sources-check supply-sources-selftest
 SUPPLY_SCRIPT := scripts/supply_sources.py
 SUPPLY_CASES := tests/cases/supply_sources
 SUPPLY_DEF ?= build/ddc_top/final.def
+SUPPLY_CONFIG ?= signoff/ddc_top.toml
 
 .PHONY: supply-sources supply-sources-check supply-sources-selftest
 
@@ -14,7 +15,7 @@ supply-sources:
 
 # Check that the configuration feeds the grid at exactly the pins that the layout has
 supply-sources-check:
-	python3 $(SUPPLY_SCRIPT) --def $(SUPPLY_DEF) --check signoff/ddc_top.toml
+	python3 $(SUPPLY_SCRIPT) --def $(SUPPLY_DEF) --check $(SUPPLY_CONFIG)
 
 # Run every case of cases.txt, each of which must end with its stated exit status
 supply-sources-selftest:

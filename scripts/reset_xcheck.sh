@@ -32,14 +32,23 @@ if [ "$level" = top ]; then
 fi
 
 # Sources of the RTL or of the netlist
+# XCHECK_RTL_ROOT names a patched copy of rtl/, such as the ECO's.
 if [ "$source" = rtl ]; then
+    rtl_root=${XCHECK_RTL_ROOT:-rtl}
     work=$SCAN_BUILD/xcheck_${level}_rtl
     mkdir -p "$work"
-    rtl=(rtl/common/*.sv rtl/tuner/*.sv)
-    [ "$level" = top ] && rtl+=(rtl/top/*.sv)
-    files=(-Irtl/tuner -DFUNCTIONAL tb/cells/sg13g2_slgcp_1.sv "${srams[@]}" "${rtl[@]}")
+    for folder in common tuner top; do
+        ls "$rtl_root/$folder"/*.sv > /dev/null 2>&1 || fail "no RTL in $rtl_root/$folder"
+    done
+    rtl=("$rtl_root"/common/*.sv "$rtl_root"/tuner/*.sv)
+    [ "$level" = top ] && rtl+=("$rtl_root"/top/*.sv)
+    files=(-I"$rtl_root"/tuner -DFUNCTIONAL tb/cells/sg13g2_slgcp_1.sv "${srams[@]}" "${rtl[@]}")
     plusargs=(+check_scan_out)
-    echo "xcheck: $module RTL"
+    if [ "$rtl_root" = rtl ]; then
+        echo "xcheck: $module RTL"
+    else
+        echo "xcheck: $module RTL from $rtl_root"
+    fi
 else
     work=$SCAN_BUILD/xcheck_${level}_netlist
     mkdir -p "$work"

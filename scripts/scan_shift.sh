@@ -82,14 +82,21 @@ fi
 
 # Cross-check with the trace report of the layout flow, where there is one
 # The tuner's stage reports whole chains, and the top's stage its own segment, the lockup latch,
-# the gate behind it where there is one, and the tuner pin that the chain enters.
+# the gate behind it where there is one, and the tuner pin that the chain enters. A flow whose
+# logs are not named by stage (the ECO's) names its report in SCAN_FLOW_REPORT.
 report=""
-for candidate in "${netlist%.v}.log" $(ls -1 "$(dirname "$netlist")"/[0-9]*_*.log 2>/dev/null | sort -rV); do
-    if [ -s "$candidate" ] && grep -q '^scan: traced ' "$candidate"; then
-        report=$candidate
-        break
-    fi
-done
+if [ -n "${SCAN_FLOW_REPORT:-}" ]; then
+    [ -s "$SCAN_FLOW_REPORT" ] && grep -q '^scan: traced ' "$SCAN_FLOW_REPORT" \
+        || fail "flow report '$SCAN_FLOW_REPORT' is missing or traces no chain"
+    report=$SCAN_FLOW_REPORT
+else
+    for candidate in "${netlist%.v}.log" $(ls -1 "$(dirname "$netlist")"/[0-9]*_*.log 2>/dev/null | sort -rV); do
+        if [ -s "$candidate" ] && grep -q '^scan: traced ' "$candidate"; then
+            report=$candidate
+            break
+        fi
+    done
+fi
 if [ -n "$report" ]; then
     checked=0
     while read -r index flops lockup gate block; do
