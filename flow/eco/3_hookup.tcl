@@ -11,14 +11,22 @@ foreach inst $new {
 
 # Hang each new flop on the nearest leaf of the clock tree that has room
 # The tree's leaves are held to Liberty's fanout limit, so a leaf takes a new flop only below it.
+# A net that also feeds clock buffers lies higher in the tree and would clock the flop about
+# 0.5 ns early, so only nets that drive flops alone count as leaves.
 set clock_root [[$block findBTerm $clock_net] getNet]
 set leaves {}
 foreach net [repeater_tree $clock_root $delay_masters] {
+    set flops 0
+    set others 0
     foreach iterm [net_loads $net] {
-        if {[[$iterm getMTerm] getName] eq "CLK" && [is_start [$iterm getInst]]} {
-            lappend leaves $net
-            break
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_sdfrbp* [[[$iterm getInst] getMaster] getName]]} {
+            incr flops
+        } else {
+            incr others
         }
+    }
+    if {$flops && !$others} {
+        lappend leaves $net
     }
 }
 foreach flop $new_flops {
