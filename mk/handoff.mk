@@ -1,8 +1,10 @@
 # Hand-off to chip integration
 
-HELP_TARGETS += handoff handoff-collect sdc-resolved sdc-load-check sdc-load-selftest
+HELP_TARGETS += handoff handoff-collect sdc-resolved sdc-load-check sdc-load-selftest \
+	lef-pins-check lef-pins-selftest
 
-.PHONY: handoff handoff-collect sdc-resolved sdc-load-check sdc-load-selftest
+.PHONY: handoff handoff-collect sdc-resolved sdc-load-check sdc-load-selftest \
+	lef-pins-check lef-pins-selftest
 
 HANDOFF := build/handoff
 HANDOFF_LEVELS := ddc_tuner ddc_top
@@ -10,20 +12,44 @@ HANDOFF_MODES := func shift
 HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
 RUN ?=
 
+# Release
+# A hand-off is of release 1.1 unless HANDOFF_RELEASE=1.0 is given. The constraint targets run
+# on their own keep to the 1.0 top.
+ifneq ($(filter handoff handoff-collect,$(MAKECMDGOALS)),)
+HANDOFF_RELEASE ?= 1.1
+else
+HANDOFF_RELEASE ?= 1.0
+endif
+
+ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_TOP_BUILD := build/ddc_top
+HANDOFF_TOP_SIGNOFF := build/signoff/ddc_top
+HANDOFF_DATABASE_ddc_top ?= $(HANDOFF_TOP_BUILD)/8_route.odb
+HANDOFF_FLAT_REPORTS_DIR ?= build/flat
+HANDOFF_BUDGET_TABLE ?= doc/budget_table.rst
+else ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF_TOP_BUILD := build/ddc_top_eco
+HANDOFF_TOP_SIGNOFF := build/signoff/ddc_top_eco
+HANDOFF_DATABASE_ddc_top ?= $(HANDOFF_TOP_BUILD)/eco_6_route.odb
+HANDOFF_FLAT_REPORTS_DIR ?= build/eco/checks/flat
+HANDOFF_BUDGET_TABLE ?= $(HANDOFF_FLAT_REPORTS_DIR)/budget_table.rst
+else
+$(error handoff: HANDOFF_RELEASE must be 1.0 or 1.1, not $(HANDOFF_RELEASE))
+endif
+
 # Layout and sign-off files by level
 HANDOFF_DATABASE_ddc_tuner ?= build/ddc_tuner/8_route.odb
-HANDOFF_DATABASE_ddc_top ?= build/ddc_top/8_route.odb
 HANDOFF_NETLIST_ddc_tuner ?= build/ddc_tuner/final.v
-HANDOFF_NETLIST_ddc_top ?= build/ddc_top/final.v
+HANDOFF_NETLIST_ddc_top ?= $(HANDOFF_TOP_BUILD)/final.v
 HANDOFF_SPEF_ddc_tuner_slow ?= build/signoff/ddc_tuner/parasitics/slow_1p08V_125C.spef
 HANDOFF_SPEF_ddc_tuner_fast ?= build/signoff/ddc_tuner/parasitics/fast_1p32V_m40C.spef
-HANDOFF_SPEF_ddc_top_slow ?= build/signoff/ddc_top/parasitics/slow_1p08V_125C.spef
-HANDOFF_SPEF_ddc_top_fast ?= build/signoff/ddc_top/parasitics/fast_1p32V_m40C.spef
+HANDOFF_SPEF_ddc_top_slow ?= $(HANDOFF_TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+HANDOFF_SPEF_ddc_top_fast ?= $(HANDOFF_TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 HANDOFF_GDS_ddc_tuner ?= build/ddc_tuner/final.gds
-HANDOFF_GDS_ddc_top ?= build/ddc_top/final.gds
-HANDOFF_FLAT ?= build/ddc_top/final_flat.oas
+HANDOFF_GDS_ddc_top ?= $(HANDOFF_TOP_BUILD)/final.gds
+HANDOFF_FLAT ?= $(HANDOFF_TOP_BUILD)/final_flat.oas
 HANDOFF_TUNER_VIEWS ?= build/ddc_tuner
-HANDOFF_TOP_VIEWS ?= build/ddc_top
+HANDOFF_TOP_VIEWS ?= $(HANDOFF_TOP_BUILD)
 
 # Resolved constraints
 # The SDCs of constraints/ source the sign-off installation and count the port budgets from the
@@ -117,13 +143,45 @@ sdc-load-selftest:
 	if [ $$failures != 0 ]; then echo "selftest: $$failures of $$count cases wrong"; exit 1; fi; \
 	echo "selftest: all $$count load check cases behave as stated"
 
+# Pins of the changed top against release 1.0
+LEF_PINS_SCRIPT := scripts/lef_pins.py
+LEF_PINS_CASES := tests/cases/lef_pins
+LEF_PINS_OLD ?= build/ddc_top/ddc_top.lef
+LEF_PINS_NEW ?= build/ddc_top_eco/ddc_top.lef
+LEF_PINS_REPORT ?= build/lef_pins/lef_pins.txt
+
+lef-pins-check:
+	@rm -f $(LEF_PINS_REPORT)
+	@$(HANDOFF_PYTHON) $(LEF_PINS_SCRIPT) $(LEF_PINS_OLD) $(LEF_PINS_NEW) --report $(LEF_PINS_REPORT); \
+	status=$$?; echo "lef_pins: wrote $(LEF_PINS_REPORT)"; exit $$status
+
+# Run every case of cases.txt, each of which must end with its stated exit status
+lef-pins-selftest:
+	@count=0; failures=0; \
+	while read -r old new expected; do \
+		case "$$old" in \#*|"") continue ;; esac; \
+		count=$$((count + 1)); \
+		output=$$($(HANDOFF_PYTHON) $(LEF_PINS_SCRIPT) $(LEF_PINS_CASES)/$$old $(LEF_PINS_CASES)/$$new 2>&1); \
+		status=$$?; \
+		verdict=$$(echo "$$output" | grep -E '^lef_pins: (PASS|FAIL)' | tail -1); \
+		if [ "$$status" = "$$expected" ]; then \
+			echo "selftest: ok   $$new: exit $$status, $${verdict#lef_pins: }"; \
+		else \
+			echo "selftest: FAIL $$new: exit $$status, expected $$expected, $${verdict#lef_pins: }"; \
+			failures=$$((failures + 1)); \
+		fi; \
+	done < $(LEF_PINS_CASES)/cases.txt; \
+	test $$count -gt 0 || { echo "selftest: no cases in $(LEF_PINS_CASES)/cases.txt"; exit 1; }; \
+	echo "selftest: $$((count - failures)) of $$count LEF pin cases as expected"; \
+	test $$failures = 0
+
 # Hand-off
 # The views are built first and collected as they stand. The files of every kind are copied
 # before any miss fails the run, so that one run lists every miss, and the manifest is written
 # only for a complete folder.
 HANDOFF_KINDS := gds lef lib netlist spef sdc constraints reports logs
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_FLAT_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,build/flat/$(mode)_$(corner).rpt))
+HANDOFF_FLAT_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(HANDOFF_FLAT_REPORTS_DIR)/$(mode)_$(corner).rpt))
 HANDOFF_FILES := \
 	$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_GDS_$(level)):gds/$(level).gds) \
 	$(HANDOFF_FLAT):gds/ddc_top_flat.oas \
@@ -137,10 +195,50 @@ HANDOFF_FILES := \
 	$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_SPEF_$(level)_slow):spef/$(level)_slow_1p08V_125C.spef \
 		$(HANDOFF_SPEF_$(level)_fast):spef/$(level)_fast_1p32V_m40C.spef) \
 	$(foreach mode,$(HANDOFF_MODES),constraints/ddc_tuner.$(mode).sdc:constraints/ddc_tuner.$(mode).sdc) \
-	doc/budget_table.rst:reports/budget_table.rst \
+	$(HANDOFF_BUDGET_TABLE):reports/budget_table.rst \
 	doc/rebudget.rst:reports/rebudget.rst \
 	$(foreach report,$(HANDOFF_FLAT_REPORTS),$(report):reports/$(notdir $(report))) \
-	build/flat/summary.txt:reports/summary.txt
+	$(HANDOFF_FLAT_REPORTS_DIR)/summary.txt:reports/summary.txt
+
+# Steps before collecting, and the checks of release 1.1
+# Release 1.1 writes only the changed top's views. The tuner is frozen at 1.0 and the ECO's
+# layout has its own targets, so their files are taken as they stand, and they must be the files
+# that the tuner's and the ECO's sign-off checked. Their targets are not run from here because
+# they restart synthesis or the ECO once a script that they hash has changed.
+ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_BUILD := gds-top gds-top-flat views-tuner views-top
+HANDOFF_SIGNOFF_REPORTS :=
+else
+HANDOFF_BUILD := views-eco
+HANDOFF_SIGNOFF_REPORTS := build/signoff/ddc_tuner/report.json $(HANDOFF_TOP_SIGNOFF)/report.json
+HANDOFF_SIGNED := $(HANDOFF_GDS_ddc_top) $(HANDOFF_TOP_BUILD)/final.def $(HANDOFF_GDS_ddc_tuner) \
+	$(HANDOFF_TUNER_VIEWS)/ddc_tuner.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TUNER_VIEWS)/ddc_tuner_$(corner).lib)
+HANDOFF_FILES += $(LEF_PINS_REPORT):reports/lef_pins.txt
+endif
+
+# Compare the files with the inputs that sign-off recorded, tie the database to its DEF, and
+# check that the flat layout is not older than the GDS
+handoff_signed_check = \
+	for report in $(HANDOFF_SIGNOFF_REPORTS); do \
+		if grep -q '"verdict": "PASS"' $$report 2>/dev/null; then echo "handoff: $$report gives PASS"; \
+		else echo "handoff: $$report is missing or gives no PASS"; status=1; fi; \
+	done; \
+	for file in $(HANDOFF_SIGNED); do \
+		found=0; \
+		for report in $(HANDOFF_SIGNOFF_REPORTS); do \
+			signed=$$(sed -n "s|^ *\"$$file\": \"\([0-9a-f]*\)\".*|\1|p" $$report 2>/dev/null); \
+			test -n "$$signed" || continue; \
+			found=1; \
+			test "$$(sha256sum < $$file | cut -d ' ' -f 1)" = "$$signed" \
+				|| { echo "handoff: $$file is not the file that $$report checked"; status=1; }; \
+		done; \
+		test $$found = 1 || { echo "handoff: no sign-off report lists $$file"; status=1; }; \
+	done; \
+	echo "handoff: compared $(words $(HANDOFF_SIGNED)) files with the inputs of sign-off"; \
+	cmp -s $(basename $(HANDOFF_DATABASE_ddc_top)).def $(HANDOFF_TOP_BUILD)/final.def \
+		|| { echo "handoff: $(HANDOFF_DATABASE_ddc_top) was not saved with $(HANDOFF_TOP_BUILD)/final.def"; status=1; }; \
+	test ! $(HANDOFF_GDS_ddc_top) -nt $(HANDOFF_FLAT) \
+		|| { echo "handoff: $(HANDOFF_FLAT) is older than $(HANDOFF_GDS_ddc_top)"; status=1; };
 
 # Refuse a hand-off without a run name before anything is built
 ifneq ($(filter handoff handoff-collect,$(MAKECMDGOALS)),)
@@ -149,24 +247,27 @@ $(error handoff: name the run, as in make handoff RUN=NAME)
 endif
 endif
 
-handoff: gds-top gds-top-flat views-tuner views-top
-	@$(MAKE) --no-print-directory handoff-collect
+handoff: $(HANDOFF_BUILD)
+	@$(MAKE) --no-print-directory handoff-collect HANDOFF_RELEASE=$(HANDOFF_RELEASE)
 
 handoff-collect:
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_KINDS))
-	@echo "handoff: collecting run $(RUN) into $(HANDOFF)"
+	@echo "handoff: collecting release $(HANDOFF_RELEASE), run $(RUN), into $(HANDOFF)"
 	@status=0; \
+	$(if $(HANDOFF_SIGNOFF_REPORTS),$(MAKE) --no-print-directory lef-pins-check \
+		LEF_PINS_NEW=$(HANDOFF_TOP_VIEWS)/ddc_top.lef || status=1;) \
 	for pair in $(HANDOFF_FILES); do \
 		source=$${pair%%:*}; target=$(HANDOFF)/$${pair#*:}; \
 		if [ -s $$source ]; then cp $$source $$target; else echo "handoff: $$source is missing or empty"; status=1; fi; \
 	done; \
 	for report in $(HANDOFF_FLAT_REPORTS); do \
-		test ! -s $$report -o "$$(tail -1 $$report)" = "end of report" \
+		test ! -s $$report -o "$$(tail -1 $$report 2>/dev/null)" = "end of report" \
 			|| { echo "handoff: $$report is incomplete"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory sdc-load-check SDC_DIR=$(HANDOFF)/sdc SDC_LOGS=$(HANDOFF)/logs \
-		SDC_LOAD_REPORT=$(HANDOFF)/reports/sdc_load.txt || status=1; \
+	$(if $(HANDOFF_SIGNOFF_REPORTS),$(handoff_signed_check)) \
+	$(MAKE) --no-print-directory sdc-load-check HANDOFF_RELEASE=$(HANDOFF_RELEASE) SDC_DIR=$(HANDOFF)/sdc \
+		SDC_LOGS=$(HANDOFF)/logs SDC_LOAD_REPORT=$(HANDOFF)/reports/sdc_load.txt || status=1; \
 	if [ $$status != 0 ]; then echo "handoff: FAIL, $(HANDOFF) is incomplete and has no manifest"; exit 1; fi
-	$(HANDOFF_PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --run $(RUN)
-	@echo "handoff: PASS, run $(RUN) in $(HANDOFF)"
+	$(HANDOFF_PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --run $(RUN) --release $(HANDOFF_RELEASE)
+	@echo "handoff: PASS, release $(HANDOFF_RELEASE), run $(RUN) in $(HANDOFF)"

@@ -1,33 +1,55 @@
 # Top views for the hand-off
 
-HELP_TARGETS += views-top
+HELP_TARGETS += views-top views-eco
 
-.PHONY: views-top
+.PHONY: views-top views-eco
 
-# Views, each in a session of its own
-TOP_VIEWS_OUT ?= $(TOP_BUILD)
 TOP_VIEW_CORNERS := slow typ fast
 TOP_MODE_VIEWS := $(foreach mode,func shift,$(foreach corner,$(TOP_VIEW_CORNERS),$(mode)_$(corner)))
-TOP_VIEW_LIBS := $(foreach view,$(TOP_MODE_VIEWS),$(TOP_VIEWS_OUT)/ddc_top_$(view).lib)
-TOP_VIEW_INPUTS := $(TOP_BUILD)/8_route.odb $(TOP_BUILD)/final.spef flow/top/views.tcl $(TOP_COMMON) $(TOP_SDC)
+TOP_VIEW_SOURCES := flow/top/views.tcl $(TOP_COMMON) $(TOP_SDC)
 
 # Each view of the top reads the tuner's view of the same mode and corner
 top_tuner_view = build/ddc_tuner/ddc_tuner_$(1).lib
 
-$(TOP_VIEWS_OUT)/views.lef.stamp: top-force $(TOP_BUILD)/final.spef
-	@$(TOP_STAMP) $@ $(TOP_VIEW_INPUTS)
+# One view in a session of its own
+# $(1) is the view, $(2) the folder, $(3) the routed database, $(4) its SPEF and $(5) more settings.
+top_view = $(TOP_ENV) VIEW=$(1) VIEWS_OUT=$(2) VIEW_DATABASE=$(3) VIEW_SPEF=$(4) $(5) THREADS=$(THREADS) \
+	$(PNR) flow/top/views.tcl $(2)/views.$(1).log > /dev/null 2>&1 \
+	|| { rm -f $@; tail -20 $(2)/views.$(1).log; exit 1; }; grep -E '^views:' $(2)/views.$(1).log
 
-$(TOP_VIEWS_OUT)/views.%.stamp: top-force $(TOP_BUILD)/final.spef
-	@$(TOP_STAMP) $@ $(TOP_VIEW_INPUTS) $(call top_tuner_view,$*)
+# Rules of one top's LEF and six Liberty views
+# $(1) is the folder, $(2) the routed database, $(3) its SPEF and $(4) the target that writes them.
+define top_view_rules
+$(1)/views.lef.stamp: top-force $(4)
+	@$$(TOP_STAMP) $$@ $(2) $(3) $$(TOP_VIEW_SOURCES)
 
-top_view = $(TOP_ENV) VIEW=$(1) VIEWS_OUT=$(TOP_VIEWS_OUT) $(2) THREADS=$(THREADS) \
-	$(PNR) flow/top/views.tcl $(TOP_VIEWS_OUT)/views.$(1).log > /dev/null 2>&1 \
-	|| { rm -f $@; tail -20 $(TOP_VIEWS_OUT)/views.$(1).log; exit 1; }; grep -E '^views:' $(TOP_VIEWS_OUT)/views.$(1).log
+$(1)/views.%.stamp: top-force $(4)
+	@$$(TOP_STAMP) $$@ $(2) $(3) $$(TOP_VIEW_SOURCES) $$(call top_tuner_view,$$*)
 
-$(TOP_VIEWS_OUT)/ddc_top.lef: $(TOP_VIEWS_OUT)/views.lef.stamp
-	$(call top_view,lef)
+$(1)/ddc_top.lef: $(1)/views.lef.stamp
+	$$(call top_view,lef,$(1),$(2),$(3))
 
-$(TOP_VIEW_LIBS): $(TOP_VIEWS_OUT)/ddc_top_%.lib: $(TOP_VIEWS_OUT)/views.%.stamp
-	$(call top_view,$*,TUNER_VIEW=$(call top_tuner_view,$*))
+$(foreach view,$(TOP_MODE_VIEWS),$(1)/ddc_top_$(view).lib): $(1)/ddc_top_%.lib: $(1)/views.%.stamp
+	$$(call top_view,$$*,$(1),$(2),$(3),TUNER_VIEW=$$(call top_tuner_view,$$*))
+endef
 
-views-top: $(TOP_VIEWS_OUT)/ddc_top.lef $(TOP_VIEW_LIBS)
+# Release 1.0 top
+TOP_VIEWS_OUT ?= $(TOP_BUILD)
+TOP_VIEW_DATABASE ?= $(TOP_BUILD)/8_route.odb
+TOP_VIEW_SPEF ?= $(TOP_BUILD)/final.spef
+
+$(eval $(call top_view_rules,$(TOP_VIEWS_OUT),$(TOP_VIEW_DATABASE),$(TOP_VIEW_SPEF),$(TOP_BUILD)/final.spef))
+
+views-top: $(TOP_VIEWS_OUT)/ddc_top.lef $(foreach view,$(TOP_MODE_VIEWS),$(TOP_VIEWS_OUT)/ddc_top_$(view).lib)
+
+# Top changed by the ECO, release 1.1
+# The views come from the ECO's last layout step and the extraction written with it. They wait
+# for no rule of the ECO, so that writing them can never restart it, and their stamps follow the
+# database and SPEF by content.
+ECO_VIEWS_OUT ?= build/ddc_top_eco
+ECO_VIEW_DATABASE ?= $(ECO_VIEWS_OUT)/eco_6_route.odb
+ECO_VIEW_SPEF ?= $(ECO_VIEWS_OUT)/final.spef
+
+$(eval $(call top_view_rules,$(ECO_VIEWS_OUT),$(ECO_VIEW_DATABASE),$(ECO_VIEW_SPEF),))
+
+views-eco: $(ECO_VIEWS_OUT)/ddc_top.lef $(foreach view,$(TOP_MODE_VIEWS),$(ECO_VIEWS_OUT)/ddc_top_$(view).lib)

@@ -18,6 +18,11 @@ CORNERS = {"slow": "slow corner (1.08 V, 125 C)", "typ": "typical corner (1.20 V
 EXTRACTIONS = {"slow_1p08V_125C": "maximum RC for the slow corner",
                "fast_1p32V_m40C": "minimum RC for the fast corner"}
 FLAT_FORM = "oas"
+RELEASES = {
+    "1.0": "The top is the layout of release 1.0.",
+    "1.1": ("The top is the 1.0 layout changed by an ECO, which puts each channel's count of dropped "
+            "slots into its loss marker. The tuner is that of release 1.0."),
+}
 
 
 def fail(text):
@@ -25,7 +30,7 @@ def fail(text):
     sys.exit(1)
 
 
-def contents():
+def contents(release):
     files = {
         "gds/ddc_top.gds": "Top layout with the tuner, SRAM and cell layouts, hierarchy kept",
         "gds/ddc_tuner.gds": "Tuner layout with the SRAM and cell layouts",
@@ -58,6 +63,8 @@ def contents():
             side = "setup" if corner == "slow" else "hold"
             files[f"reports/{mode}_{corner}.rpt"] = (f"Flat timing, {MODES[mode]}, {side} at the "
                                                     f"{CORNERS[corner]}")
+    if release != "1.0":
+        files["reports/lef_pins.txt"] = "Size and pins of the top abstract compared with release 1.0"
     return files
 
 
@@ -97,6 +104,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write the manifest of the hand-off folder.")
     parser.add_argument("--handoff", default="build/handoff")
     parser.add_argument("--run", required=True, help="name of the run that made the hand-off")
+    parser.add_argument("--release", required=True, choices=sorted(RELEASES), help="release of the top")
     args = parser.parse_args()
     if not args.run.strip():
         fail("--run is empty")
@@ -107,7 +115,7 @@ def main():
         fail(f"{folder} is no folder")
     found = sorted(path.relative_to(folder).as_posix() for path in folder.rglob("*")
                    if path.is_file() and path.relative_to(folder).as_posix() != MANIFEST)
-    expected = contents()
+    expected = contents(args.release)
     problems = [f"{name} is in no entry of the manifest's table" for name in found if name not in expected]
     for name in sorted(expected):
         path = folder / name
@@ -130,10 +138,11 @@ def main():
         rows.append((f"``{name}``", str(size), digest(folder / name), expected[name]))
 
     # Write under a temporary name, so that a failed run leaves no manifest
-    title = "ddc_top hand-off"
+    title = f"ddc_top hand-off, release {args.release}"
     text = [title, "=" * len(title), "",
             "This folder holds the views of ddc_top and of its partition ddc_tuner, which is placed",
-            "four times in the top (u_tuner0 to u_tuner3).", "",
+            "four times in the top (u_tuner0 to u_tuner3).", RELEASES[args.release], "",
+            f":Release: {args.release}",
             f":Run: {args.run}",
             f":Commit: {commit()}",
             f":Files: {len(found)}, {total} bytes", ""]

@@ -7,6 +7,12 @@ set view $::env(VIEW)
 set out_dir [expr {[info exists ::env(VIEWS_OUT)] ? $::env(VIEWS_OUT) : $build_dir}]
 file mkdir $out_dir
 
+# Routed database
+set database [expr {[info exists ::env(VIEW_DATABASE)] ? $::env(VIEW_DATABASE) : "$build_dir/8_route.odb"}]
+set database_dir [file dirname $database]
+set database_stage [file rootname [file tail $database]]
+puts "views: $view from $database"
+
 proc read_text {file} {
     set handle [open $file]
     set text [read $handle]
@@ -85,7 +91,7 @@ proc report_check {name failure passed} {
 
 # Abstract
 if {$view eq "lef"} {
-    open_stage $build_dir 8_route {}
+    open_stage $database_dir $database_stage {}
     set lef $out_dir/ddc_top.lef
     write_abstract_lef -bloat_occupied_layers $lef
     set text [read_text $lef]
@@ -249,8 +255,13 @@ if {![file exists $tuner_view]} {
     error "missing tuner view $tuner_view"
 }
 puts "views: $view times the tuners with $tuner_view"
-open_stage $build_dir 8_route [concat [dict get $corner_libraries $corner] [list $tuner_view]]
-read_spef $build_dir/final.spef
+open_stage $database_dir $database_stage [concat [dict get $corner_libraries $corner] [list $tuner_view]]
+set spef [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : "$build_dir/final.spef"}]
+if {![file exists $spef]} {
+    error "missing extraction $spef"
+}
+puts "views: $view reads $spef"
+read_spef $spef
 
 # Drop the driving cells
 # write_timing_model would count the driving cell into every arc of the model.
