@@ -39,6 +39,12 @@ foreach flop $new_flops {
         error "eco: no clock leaf has room for [$flop getName]"
     }
     reconnect $clock_pin $leaf
+
+    # Move the flop to its leaf's buffer
+    # The leaves near the requantizer fill up, and a flop left 150 um from its leaf buffer
+    # broke the clock slew limit. Its data wires stretch instead, where setup has room.
+    lassign [inst_center [[net_driver $leaf] getInst]] x y
+    $flop setLocation $x $y
 }
 stage_log "[llength $new_flops] new flops on [llength $leaves] clock leaves"
 
@@ -214,7 +220,7 @@ foreach splice $splices {
 }
 stage_log "$scan_link_buffers buffers on long scan links"
 
-# Legalize the link buffers
+# Legalize the moved flops and the link buffers
 set locked [lock_start $block]
 detailed_placement
 unlock_start $locked

@@ -198,7 +198,7 @@ proc nearest_net {nets point limit} {
     set best NULL
     set best_distance 1e18
     foreach net $nets {
-        if {[llength [net_loads $net]] >= $limit} continue
+        if {[$net isDoNotTouch] || [llength [net_loads $net]] >= $limit} continue
         set driver [net_driver $net]
         if {$driver ne "NULL"} {
             lassign [inst_center [$driver getInst]] dx dy
