@@ -16,19 +16,19 @@ ddc_top,timed_endpoints,10785
 ddc_top,wire_length_um,1.07404e+06
 ddc_top_eco,bench_cycles,11700
 ddc_top_eco,bench_cycles_per_sample,10
-ddc_top_eco,cell_area_um2,198461
+ddc_top_eco,cell_area_um2,198265
 ddc_top_eco,core_area_um2,1.06674e+06
 ddc_top_eco,die_area_um2,5.1036e+06
 ddc_top_eco,excepted_endpoints,3358
 ddc_top_eco,exceptions,8
-ddc_top_eco,hold_slack_ns,0.071618
+ddc_top_eco,hold_slack_ns,0.069679
 ddc_top_eco,max_delays_ns,16.9
 ddc_top_eco,period_ns,9.76562
-ddc_top_eco,power_mw,112.879
-ddc_top_eco,setup_slack_ns,0.565452
+ddc_top_eco,power_mw,112.861
+ddc_top_eco,setup_slack_ns,0.573051
 ddc_top_eco,synth_cells,7327
 ddc_top_eco,timed_endpoints,11169
-ddc_top_eco,wire_length_um,1.13324e+06
+ddc_top_eco,wire_length_um,1.13614e+06
 ddc_tuner,bench_cycles,11700
 ddc_tuner,bench_cycles_per_sample,10
 ddc_tuner,cell_area_um2,421480
