@@ -154,11 +154,29 @@ of ``out_ready`` low without loss. After a stall the FIFOs drain at about 0.6
 words per cycle.
 
 A longer stall drops whole sample slots in every enabled channel alike. The
-first word written to each enabled channel after a gap is a loss marker (I = Q
-= -32768), a value that no sample can carry. One marker stands for a gap of any
-length. Treat the sample after a marker as not contiguous with the one before
-it. Every enabled channel lost the same slots, so the channels stay aligned by
-sample count, and you can carry one timestamp across all four.
+first word written to each enabled channel after a gap is a loss marker. Its I
+half is -32768 (``16'h8000``), a value that no sample has, and its Q half is
+the number of that channel's slots that were dropped, unsigned, from 1 to 65535:
+
+==========  ===============  ==================================================
+Bits        Value            Meaning
+==========  ===============  ==================================================
+``[31:16]`` ``16'h8000``     marks the word; test these bits alone
+``[15:0]``  1 to 65535       slots dropped since the channel's last sample;
+                             65535 means 65535 or more
+==========  ===============  ==================================================
+
+Add the count to your sample count at each marker, and every channel that
+stayed enabled through the gap keeps its place on one timestamp. A channel
+whose enable changed during the gap counts only its enabled slots, so place it
+from the slot of its enable. After a count of 65535 the channel's place is lost,
+and only the length of your own stall bounds the gap. A reset clears pending
+markers with the FIFOs, so restart your counts with the block's reset.
+
+Release 1.0 wrote ``{16'h8000, 16'h8000}`` for every marker, whatever the gap.
+A receiver that compares the whole word with that value takes most 1.1 markers
+for samples and must be changed. The room rule, the drop decision and the
+marker's place in the stream are the same in both releases.
 
 Scan
 ----
@@ -176,14 +194,16 @@ The block has eight chains, from ``scan_in[k]`` to ``scan_out[k]``, and every
 flip-flop is on one of them. Chain k passes a segment of the top's flip-flops,
 then a lockup latch (``scan_lockup_k``, open while ``clk`` is low), then chain
 k mod 2 of tuner k / 2, and leaves that tuner's ``scan_out`` for the block's
-pin (run ``release_2``, shift simulation of every chain):
+pin. Release 1.1 adds the 64 count registers of the marker to the top's
+segments, eight in each, so every chain is eight flip-flops longer than in 1.0
+(run ``release_3``, shift simulation of every chain):
 
 =========  ===================  ===============  =============  ==============
 Chain      Through              Top flip-flops   Tuner chain    Length
 =========  ===================  ===============  =============  ==============
-0, 2, 4,   ``u_tuner0..3``,     200              1,696          1,896
+0, 2, 4,   ``u_tuner0..3``,     208              1,696          1,904
 6          chain 0
-1, 3, 5,   ``u_tuner0..3``,     201              1,697          1,898
+1, 3, 5,   ``u_tuner0..3``,     209              1,697          1,906
 7          chain 1
 =========  ===================  ===============  =============  ==============
 

@@ -25,6 +25,7 @@ top_ir_1           top sign-off     +0.570          0          +0.069       0   
 decap_1            both PASS        as below        0          as below     0         0       with decaps
 budget_padding_1   both levels      flat +0.571     0          flat +0.069  0         0       see record
 release_2          both PASS        +0.570          0          +0.069       0         0       clean rebuild
+eco_1              ECO PASS         +0.573          0          +0.070       0         0       198,265
 =================  ===============  ==============  =========  ===========  ========  ======  ====================
 
 Areas are cell areas without fillers, except where marked. Hold at placement
