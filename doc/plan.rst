@@ -646,5 +646,29 @@ out would leave the counts and their 385 gates without a scan test.
 The changed top has its own sign-off configuration, ``signoff/ddc_top_eco.toml``.
 It includes the same locked limits as the 1.0 top, reads the patched RTL and
 the patched netlist, and holds the goals above. Its ``[frozen]`` table starts
-from the routed 1.0 database and keeps the ports, pins, pin order, outline,
-placement and clock tree.
+from the routed 1.0 database (as DEF) and keeps the ports, pins, pin order,
+outline, placement and clock tree. Two kinds of change are excepted, each with
+its reason: the 138 cells of 1.0 that drive nothing once each FIFO has its own
+write data, which the ECO removes, and the 64 count registers, which are new
+sinks of the clock tree. Sign-off's placement comparison does not count fill
+and decap cells, so the fill that gives way to new cells needs no exception.
+
+The ECO is one session of seven steps (``flow/eco/run.tcl``), each saving its
+database, so that the router's incremental state spans every edit:
+
+=============  =================================================================
+Step           Work
+=============  =================================================================
+``1_cones``    copy the cones, rewire the changed endpoints, remove dead cells
+``2_place``    start each new cell at the centre of its connections, take the
+               fill out, legalize the new cells with every 1.0 cell locked
+``3_hookup``   put each new flop on a clock leaf with room and move it to that
+               leaf's buffer, take shared signals from the nearest repeater,
+               splice the scan segments and buffer long scan links
+``4_repair``   repair slew, load, setup, hold and antennas with the 1.0 cells
+               locked and untouched
+``5_fill``     put every fill and decap cell back that no new cell overlaps,
+               under its own name, and fill the gaps
+``6_route``    route the touched nets globally and in detail
+``7_final``    netlist, DEF, extraction and timing reports
+=============  =================================================================
