@@ -209,7 +209,7 @@ ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_BUILD := gds-top gds-top-flat views-tuner views-top
 HANDOFF_SIGNOFF_REPORTS :=
 else
-HANDOFF_BUILD := views-eco
+HANDOFF_BUILD := views-eco $(LEF_PINS_OLD)
 HANDOFF_SIGNOFF_REPORTS := build/signoff/ddc_tuner/report.json $(HANDOFF_TOP_SIGNOFF)/report.json
 HANDOFF_SIGNED := $(HANDOFF_GDS_ddc_top) $(HANDOFF_TOP_BUILD)/final.def $(HANDOFF_GDS_ddc_tuner) \
 	$(HANDOFF_TUNER_VIEWS)/ddc_tuner.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TUNER_VIEWS)/ddc_tuner_$(corner).lib)
