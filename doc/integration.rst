@@ -7,7 +7,10 @@ reset, one supply pair fed at the block's edges and a keep-out on its west edge
 that holds the chip's process monitor. The LEF in the hand-off is the reference
 for every coordinate, and the Liberty models for every timing figure. The
 figures below name the run that made them, and the run records are in
-``runs/``. Release 1.0 is run ``release_2``.
+``runs/``. Release 1.1 is run ``release_3``, and release 1.0 was run
+``release_2``. Release 1.1 changes the loss marker (see "Output stream and loss
+markers") and adds eight flip-flops to every scan chain. Its outline, pins,
+supply pins and keep-out are those of 1.0.
 
 Clock and reset
 ---------------
@@ -17,14 +20,14 @@ Clock and reset
 Balance your clock tree to the block's ``clk`` pin with the insertion delay of
 the block's Liberty model, which runs from the pin to the block's registers
 (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``ddc_top_MODE_CORNER.lib``,
-at a sharp edge, run ``release_2``):
+at a sharp edge, run ``release_3``; release 1.0 was up to 0.029 ns earlier):
 
 ==========================  ==========================  ==========================
 Corner                      Earliest register (ns)      Latest register (ns)
 ==========================  ==========================  ==========================
-slow, 1.08 V, 125 C         1.891                       2.451
-typical, 1.20 V, 25 C       1.201                       1.556
-fast, 1.32 V, -40 C         0.795                       1.046
+slow, 1.08 V, 125 C         1.920                       2.475
+typical, 1.20 V, 25 C       1.218                       1.573
+fast, 1.32 V, -40 C         0.806                       1.057
 ==========================  ==========================  ==========================
 
 The port budgets count from the mean clock arrival at the block's registers.
@@ -48,7 +51,7 @@ An input figure is the latest arrival after the clock edge (the minimum is 0),
 and an output figure is the time that your capture takes after the block's
 pin. The constraints in the hand-off's ``sdc/`` hold these budgets resolved to
 plain SDC, and load in a timer with only the kit, the netlists and the
-parasitics (``reports/sdc_load.txt``, run ``release_2``).
+parasitics (``reports/sdc_load.txt``, run ``release_3``).
 
 ``rst_n`` can be asserted at any time and is released through a synchronizer,
 so keep ``clk`` running while it is low, and keep it low for at least 2 clock
@@ -75,9 +78,9 @@ south, north   TopMetal1   VDD 2,     the ends of the strap pair in the channel
 The block's sign-off feeds the grid at those points alone. The specification's
 static IR-drop limit is 3% per rail, shared between the levels: the tuner keeps
 2.0% and the top 1.0%, both counted from these pins. Measured at the typical
-corner with 112 mW, the top drops 0.239% on VDD and 0.214% on VSS, and the sum
-with a tuner's own drop is at most 0.310% (run ``release_2``, record
-``top_ir_1``). The drop of your ring and grid up to the block's edge comes on
+corner with 113 mW, the top of release 1.1 drops 0.247% on VDD and 0.215% on
+VSS, and the sum with a tuner's own drop is at most 0.310% (run ``release_3``;
+the supply entry is derived in record ``top_ir_1``). The drop of your ring and grid up to the block's edge comes on
 top of these figures, so keep it within what is left of the 3%.
 
 Signals inside the block use layers up to TopMetal1. The LEF obstructs every
@@ -217,8 +220,13 @@ Hand-off views
 
 ``make handoff RUN=NAME`` collects the views of the routed and signed-off
 levels in ``build/handoff/``, with ``MANIFEST.rst``, which names every file,
-its size and checksum, the run and the commit. Release 1.0 is run
-``release_2``, whose record gives the manifest.
+its size and checksum, the release, the run and the commit. It collects
+release 1.1, the changed top with the tuner of 1.0, and
+``HANDOFF_RELEASE=1.0`` collects the 1.0 top. Release 1.1 is run
+``release_3`` and release 1.0 was run ``release_2``, whose records give the
+manifests. The 1.1 hand-off also holds ``reports/lef_pins.txt``, which shows
+the top's LEF size and all 117 pins, with every port shape, equal to
+1.0's.
 
 =================  ====================================================================
 Folder             Content
@@ -244,9 +252,9 @@ Folder             Content
 
 For a flat timing run of the chip, read the top's netlist with the tuner's
 netlist in all four instances, and each level's SPEF, the tuner's once for each
-instance path. Flat timing of both levels in ``func`` gives +0.571 ns
+instance path. Flat timing of both levels in ``func`` gives +0.573 ns
 of setup and +0.069 ns of hold slack, and every tuner port lies inside its
-budgets (run ``release_2``).
+budgets, which release 1.1 left as they were (run ``release_3``).
 
 What sign-off did not check
 ---------------------------
