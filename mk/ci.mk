@@ -4,16 +4,31 @@ CI_OUT := build/ci
 
 HELP_TARGETS += ci
 
-.PHONY: ci ci-checks ci-units ci-function-top ci-function-tuner ci-flow-tuner ci-early-top ci-function-eco \
-	ci-early-eco
+.PHONY: ci ci-checks ci-units ci-function ci-flows ci-function-top ci-function-tuner ci-flow-tuner ci-early-top \
+	ci-function-eco ci-early-eco
+
+# Cores for each sign-off run and threads for each layout or synthesis step in CI
+# Four groups go side by side: the sign-off runs of bench, mutants and coverage, one after
+# another on CI_SIGNOFF_CORES, and the layout, own checks and unit benches on THREADS each.
+# Sign-off's mutant runner once failed to start a bench with "Text file busy" while three
+# such runs shared the cores with the layout; one at a time, the cores are not oversubscribed.
+CI_SIGNOFF_CORES ?= 6
+CI_THREADS ?= 4
 
 # Run the groups side by side, keep going past a failure, and fail at the end
 ci:
 	@mkdir -p $(CI_OUT)
-	@echo "ci: started $$(date -u +%H:%M:%S)"
-	$(MAKE) --no-print-directory -k -j6 -O ci-checks ci-units ci-function-top ci-function-tuner ci-flow-tuner ci-early-top \
-		ci-function-eco ci-early-eco
+	@echo "ci: started $$(date -u +%H:%M:%S) with $(CI_SIGNOFF_CORES) cores a sign-off run and $(CI_THREADS) threads a step"
+	$(MAKE) --no-print-directory -k -j3 -O THREADS=$(CI_THREADS) ci-function ci-checks ci-units ci-flows
 	@echo "ci: passed $$(date -u +%H:%M:%S)"
+
+# The sign-off runs of the three levels, one at a time
+ci-function:
+	$(MAKE) --no-print-directory -k -j1 ci-function-top ci-function-tuner ci-function-eco
+
+# Layout and constraints
+ci-flows:
+	$(MAKE) --no-print-directory -k -j1 ci-flow-tuner ci-early-top ci-early-eco
 
 # Own checks that need no layout
 ci-checks: model-test cases-check check-floorplan-selftest check-ntaps latency supply-sources-selftest ir-stack-selftest \
@@ -23,10 +38,10 @@ ci-units: unit-front unit-fir unit-config unit-power unit-top
 
 # Bench, mutants and coverage at both levels
 ci-function-top:
-	signoff run signoff/ddc_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function-top
+	signoff run -j $(CI_SIGNOFF_CORES) signoff/ddc_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function-top
 
 ci-function-tuner:
-	signoff run signoff/ddc_tuner.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function-tuner
+	signoff run -j $(CI_SIGNOFF_CORES) signoff/ddc_tuner.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function-tuner
 
 # Tuner through global placement, its equivalence, floorplan and early sign-off
 # The equivalence proof reads the stitched netlist, so the chains are checked on that stage too.
@@ -34,15 +49,15 @@ ci-flow-tuner: place-tuner
 	$(MAKE) --no-print-directory equiv-tuner
 	$(MAKE) --no-print-directory check-floorplan-tuner FLOORPLAN_TUNER_DEF=build/ddc_tuner/5_stitch.def \
 		FLOORPLAN_OPTIONS=--chains
-	signoff run signoff/ddc_tuner.toml --early build/ddc_tuner/4_place.def --out $(CI_OUT)/early-tuner
+	signoff run -j $(CI_THREADS) signoff/ddc_tuner.toml --early build/ddc_tuner/4_place.def --out $(CI_OUT)/early-tuner
 
 # Top constraints on its synthesized netlist
 ci-early-top: synth-top
-	signoff run signoff/ddc_top.toml --early build/synth-top/ddc_top.v --out $(CI_OUT)/early-top
+	signoff run -j $(CI_THREADS) signoff/ddc_top.toml --early build/synth-top/ddc_top.v --out $(CI_OUT)/early-top
 
 # Release 1.1: the patched bench, mutants and coverage, and the patched top's constraints
 ci-function-eco: eco-cases
-	signoff run signoff/ddc_top_eco.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function-eco
+	signoff run -j $(CI_SIGNOFF_CORES) signoff/ddc_top_eco.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function-eco
 
 ci-early-eco: synth-eco
-	signoff run signoff/ddc_top_eco.toml --early $(ECO_NETLIST) --out $(CI_OUT)/early-eco
+	signoff run -j $(CI_THREADS) signoff/ddc_top_eco.toml --early $(ECO_NETLIST) --out $(CI_OUT)/early-eco
