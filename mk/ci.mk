@@ -8,9 +8,9 @@ HELP_TARGETS += ci
 	ci-function-eco ci-early-eco
 
 # Cores for each sign-off run and threads for each layout or synthesis step in CI
-# Four groups go side by side: the sign-off runs of bench, mutants and coverage, one after
-# another on CI_SIGNOFF_CORES, and the layout, own checks and unit benches on THREADS each
-# (16 threads on a 15-core machine while the layout runs, 8 after it).
+# Four groups share three make slots: the sign-off runs of bench, mutants and coverage, one
+# after another on CI_SIGNOFF_CORES, and the layout, own checks and unit benches on THREADS
+# each (16 threads on a 15-core machine while the layout runs, 8 after it).
 # Sign-off's mutant runner once failed to start a bench with "Text file busy" while three
 # such runs shared the cores with the layout; one at a time, the cores are not oversubscribed.
 CI_SIGNOFF_CORES ?= 8
