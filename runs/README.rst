@@ -27,6 +27,7 @@ budget_padding_1   both levels      flat +0.571     0          flat +0.069  0   
 release_2          both PASS        +0.570          0          +0.069       0         0       clean rebuild
 eco_1              ECO PASS         +0.573          0          +0.070       0         0       198,265
 release_3          three PASS       +0.573          0          +0.070       0         0       clean rebuild
+rebuild_4          three PASS       +0.573          0          +0.070       0         0       new machine
 =================  ===============  ==============  =========  ===========  ========  ======  ====================
 
 Areas are cell areas without fillers, except where marked. Hold at placement
