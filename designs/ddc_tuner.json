@@ -57,7 +57,9 @@
       "+test=headers",
       "+test=reset",
       "+test=reset +verilator+rand+reset+2",
-      "+test=enable"
+      "+test=enable",
+      "+test=markers",
+      "+test=saturation"
     ],
     "instance": "dut.u_tuner0"
   },

@@ -11,7 +11,7 @@ BENCH_CELLS := tb/cells/sg13g2_slgcp_1.sv \
 BENCH_RTL   := $(sort $(wildcard $(BENCH_RTL_ROOT)/common/*.sv)) $(sort $(wildcard $(BENCH_RTL_ROOT)/tuner/*.sv)) \
                $(sort $(wildcard $(BENCH_RTL_ROOT)/top/*.sv))
 BENCH_INC   := -I$(BENCH_RTL_ROOT)/tuner
-BENCH_TESTS := workload agc ready tapsel config loss headers reset enable
+BENCH_TESTS := workload agc ready tapsel config loss headers reset enable markers saturation
 BENCH_PERIOD := +period_ns=9.765625
 VERILATOR_FLAGS := --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
                    -DFUNCTIONAL --x-assign unique --x-initial unique

@@ -4,8 +4,7 @@ CI_OUT := build/ci
 
 HELP_TARGETS += ci
 
-.PHONY: ci ci-checks ci-units ci-function ci-flows ci-function-top ci-function-tuner ci-flow-tuner ci-early-top \
-	ci-function-eco ci-early-eco
+.PHONY: ci ci-checks ci-units ci-function ci-flows ci-function-top ci-function-tuner ci-flow-tuner ci-early-top
 
 # Cores for each sign-off run and threads for each layout or synthesis step in CI
 # Four groups share three make slots: the sign-off runs of bench, mutants and coverage, one
@@ -23,17 +22,17 @@ ci:
 	$(MAKE) --no-print-directory -k -j3 -O THREADS=$(CI_THREADS) ci-function ci-checks ci-units ci-flows
 	@echo "ci: passed $$(date -u +%H:%M:%S)"
 
-# The sign-off runs of the three levels, one at a time
+# The sign-off runs of both levels, one at a time
 ci-function:
-	$(MAKE) --no-print-directory -k -j1 ci-function-top ci-function-tuner ci-function-eco
+	$(MAKE) --no-print-directory -k -j1 ci-function-top ci-function-tuner
 
 # Layout and constraints
 ci-flows:
-	$(MAKE) --no-print-directory -k -j1 ci-flow-tuner ci-early-top ci-early-eco
+	$(MAKE) --no-print-directory -k -j1 ci-flow-tuner ci-early-top
 
 # Own checks that need no layout
 ci-checks: model-test cases-check check-floorplan-selftest check-ntaps latency supply-sources-selftest ir-stack-selftest \
-	eco-model-test lef-pins-selftest
+	lef-pins-selftest
 
 ci-units: unit-front unit-fir unit-config unit-power unit-top
 
@@ -55,10 +54,3 @@ ci-flow-tuner: place-tuner
 # Top constraints on its synthesized netlist
 ci-early-top: synth-top
 	signoff run -j $(CI_THREADS) signoff/ddc_top.toml --early build/synth-top/ddc_top.v --out $(CI_OUT)/early-top
-
-# Release 1.1: the patched bench, mutants and coverage, and the patched top's constraints
-ci-function-eco: eco-cases
-	signoff run -j $(CI_SIGNOFF_CORES) signoff/ddc_top_eco.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function-eco
-
-ci-early-eco: synth-eco
-	signoff run -j $(CI_THREADS) signoff/ddc_top_eco.toml --early $(ECO_NETLIST) --out $(CI_OUT)/early-eco

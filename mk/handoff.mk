@@ -1,10 +1,8 @@
 # Hand-off to chip integration
 
-HELP_TARGETS += handoff handoff-collect sdc-resolved sdc-load-check sdc-load-selftest \
-	lef-pins-check lef-pins-selftest
+HELP_TARGETS += handoff handoff-collect sdc-resolved sdc-load-check sdc-load-selftest
 
-.PHONY: handoff handoff-collect sdc-resolved sdc-load-check sdc-load-selftest \
-	lef-pins-check lef-pins-selftest
+.PHONY: handoff handoff-collect sdc-resolved sdc-load-check sdc-load-selftest
 
 HANDOFF := build/handoff
 HANDOFF_LEVELS := ddc_tuner ddc_top
@@ -13,29 +11,12 @@ HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
 RUN ?=
 
 # Release
-# A hand-off is of release 1.1 unless HANDOFF_RELEASE=1.0 is given. The constraint targets run
-# on their own keep to the 1.0 top.
-ifneq ($(filter handoff handoff-collect,$(MAKECMDGOALS)),)
-HANDOFF_RELEASE ?= 1.1
-else
-HANDOFF_RELEASE ?= 1.0
-endif
-
-ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_RELEASE := 2.0
 HANDOFF_TOP_BUILD := build/ddc_top
 HANDOFF_TOP_SIGNOFF := build/signoff/ddc_top
 HANDOFF_DATABASE_ddc_top ?= $(HANDOFF_TOP_BUILD)/8_route.odb
 HANDOFF_FLAT_REPORTS_DIR ?= build/flat
 HANDOFF_BUDGET_TABLE ?= doc/budget_table.rst
-else ifeq ($(HANDOFF_RELEASE),1.1)
-HANDOFF_TOP_BUILD := build/ddc_top_eco
-HANDOFF_TOP_SIGNOFF := build/signoff/ddc_top_eco
-HANDOFF_DATABASE_ddc_top ?= $(HANDOFF_TOP_BUILD)/eco_6_route.odb
-HANDOFF_FLAT_REPORTS_DIR ?= build/eco/checks/flat
-HANDOFF_BUDGET_TABLE ?= $(HANDOFF_FLAT_REPORTS_DIR)/budget_table.rst
-else
-$(error handoff: HANDOFF_RELEASE must be 1.0 or 1.1, not $(HANDOFF_RELEASE))
-endif
 
 # Layout and sign-off files by level
 HANDOFF_DATABASE_ddc_tuner ?= build/ddc_tuner/8_route.odb
@@ -143,38 +124,6 @@ sdc-load-selftest:
 	if [ $$failures != 0 ]; then echo "selftest: $$failures of $$count cases wrong"; exit 1; fi; \
 	echo "selftest: all $$count load check cases behave as stated"
 
-# Pins of the changed top against release 1.0
-LEF_PINS_SCRIPT := scripts/lef_pins.py
-LEF_PINS_CASES := tests/cases/lef_pins
-LEF_PINS_OLD ?= build/ddc_top/ddc_top.lef
-LEF_PINS_NEW ?= build/ddc_top_eco/ddc_top.lef
-LEF_PINS_REPORT ?= build/lef_pins/lef_pins.txt
-
-lef-pins-check:
-	@rm -f $(LEF_PINS_REPORT)
-	@$(HANDOFF_PYTHON) $(LEF_PINS_SCRIPT) $(LEF_PINS_OLD) $(LEF_PINS_NEW) --report $(LEF_PINS_REPORT); \
-	status=$$?; echo "lef_pins: wrote $(LEF_PINS_REPORT)"; exit $$status
-
-# Run every case of cases.txt, each of which must end with its stated exit status
-lef-pins-selftest:
-	@count=0; failures=0; \
-	while read -r old new expected; do \
-		case "$$old" in \#*|"") continue ;; esac; \
-		count=$$((count + 1)); \
-		output=$$($(HANDOFF_PYTHON) $(LEF_PINS_SCRIPT) $(LEF_PINS_CASES)/$$old $(LEF_PINS_CASES)/$$new 2>&1); \
-		status=$$?; \
-		verdict=$$(echo "$$output" | grep -E '^lef_pins: (PASS|FAIL)' | tail -1); \
-		if [ "$$status" = "$$expected" ]; then \
-			echo "selftest: ok   $$new: exit $$status, $${verdict#lef_pins: }"; \
-		else \
-			echo "selftest: FAIL $$new: exit $$status, expected $$expected, $${verdict#lef_pins: }"; \
-			failures=$$((failures + 1)); \
-		fi; \
-	done < $(LEF_PINS_CASES)/cases.txt; \
-	test $$count -gt 0 || { echo "selftest: no cases in $(LEF_PINS_CASES)/cases.txt"; exit 1; }; \
-	echo "selftest: $$((count - failures)) of $$count LEF pin cases as expected"; \
-	test $$failures = 0
-
 # Hand-off
 # The views are built first and collected as they stand. The files of every kind are copied
 # before any miss fails the run, so that one run lists every miss, and the manifest is written
@@ -200,21 +149,14 @@ HANDOFF_FILES := \
 	$(foreach report,$(HANDOFF_FLAT_REPORTS),$(report):reports/$(notdir $(report))) \
 	$(HANDOFF_FLAT_REPORTS_DIR)/summary.txt:reports/summary.txt
 
-# Steps before collecting, and the checks of release 1.1
-# Release 1.1 writes only the changed top's views. The tuner is frozen at 1.0 and the ECO's
-# layout has its own targets, so their files are taken as they stand, and they must be the files
-# that the tuner's and the ECO's sign-off checked. Their targets are not run from here because
-# they restart synthesis or the ECO once a script that they hash has changed.
-ifeq ($(HANDOFF_RELEASE),1.0)
+# Steps before collecting
+# The views are built by their own targets, which restart nothing that sign-off checked, and the
+# files must be those that sign-off checked.
 HANDOFF_BUILD := gds-top gds-top-flat views-tuner views-top
-HANDOFF_SIGNOFF_REPORTS :=
-else
-HANDOFF_BUILD := views-eco $(LEF_PINS_OLD)
 HANDOFF_SIGNOFF_REPORTS := build/signoff/ddc_tuner/report.json $(HANDOFF_TOP_SIGNOFF)/report.json
 HANDOFF_SIGNED := $(HANDOFF_GDS_ddc_top) $(HANDOFF_TOP_BUILD)/final.def $(HANDOFF_GDS_ddc_tuner) \
 	$(HANDOFF_TUNER_VIEWS)/ddc_tuner.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TUNER_VIEWS)/ddc_tuner_$(corner).lib)
-HANDOFF_FILES += $(LEF_PINS_REPORT):reports/lef_pins.txt
-endif
+HANDOFF_FILES += $(PIN_TABLE_REPORT):reports/pin_table.txt
 
 # Compare the files with the inputs that sign-off recorded, tie the database to its DEF, and
 # check that the flat layout is not older than the GDS
@@ -248,15 +190,15 @@ endif
 endif
 
 handoff: $(HANDOFF_BUILD)
-	@$(MAKE) --no-print-directory handoff-collect HANDOFF_RELEASE=$(HANDOFF_RELEASE)
+	@$(MAKE) --no-print-directory handoff-collect 
 
 handoff-collect:
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_KINDS))
 	@echo "handoff: collecting release $(HANDOFF_RELEASE), run $(RUN), into $(HANDOFF)"
 	@status=0; \
-	$(if $(HANDOFF_SIGNOFF_REPORTS),$(MAKE) --no-print-directory lef-pins-check \
-		LEF_PINS_NEW=$(HANDOFF_TOP_VIEWS)/ddc_top.lef || status=1;) \
+	$(MAKE) --no-print-directory pin-table-check PIN_TABLE_TOP_LEF=$(HANDOFF_TOP_VIEWS)/ddc_top.lef \
+		PIN_TABLE_TUNER_LEF=$(HANDOFF_TUNER_VIEWS)/ddc_tuner.lef || status=1; \
 	for pair in $(HANDOFF_FILES); do \
 		source=$${pair%%:*}; target=$(HANDOFF)/$${pair#*:}; \
 		if [ -s $$source ]; then cp $$source $$target; else echo "handoff: $$source is missing or empty"; status=1; fi; \
@@ -266,7 +208,7 @@ handoff-collect:
 			|| { echo "handoff: $$report is incomplete"; status=1; }; \
 	done; \
 	$(if $(HANDOFF_SIGNOFF_REPORTS),$(handoff_signed_check)) \
-	$(MAKE) --no-print-directory sdc-load-check HANDOFF_RELEASE=$(HANDOFF_RELEASE) SDC_DIR=$(HANDOFF)/sdc \
+	$(MAKE) --no-print-directory sdc-load-check  SDC_DIR=$(HANDOFF)/sdc \
 		SDC_LOGS=$(HANDOFF)/logs SDC_LOAD_REPORT=$(HANDOFF)/reports/sdc_load.txt || status=1; \
 	if [ $$status != 0 ]; then echo "handoff: FAIL, $(HANDOFF) is incomplete and has no manifest"; exit 1; fi
 	$(HANDOFF_PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --run $(RUN) --release $(HANDOFF_RELEASE)

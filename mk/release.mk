@@ -4,8 +4,7 @@ HELP_TARGETS += signoff own-checks
 
 .PHONY: signoff own-checks
 
-# Rebuild every level to GDS, sign off the tuner, the 1.0 top and the changed top of release 1.1
-# in that order, then run the own checks of both tops
+# Rebuild both levels to GDS, sign off the tuner and then the top, and run the own checks
 # Every step runs even after a failure, so that one run lists every miss.
 signoff:
 	@status=0; \
@@ -13,9 +12,7 @@ signoff:
 	signoff run signoff/ddc_tuner.toml --out build/signoff/ddc_tuner || status=1; \
 	$(MAKE) --no-print-directory route-top gds-top gds-top-flat equiv-top-final || status=1; \
 	signoff run signoff/ddc_top.toml --out build/signoff/ddc_top || status=1; \
-	$(MAKE) --no-print-directory eco-cases eco-top gds-eco gds-eco-flat equiv-eco-final || status=1; \
-	signoff run signoff/ddc_top_eco.toml --out build/signoff/ddc_top_eco || status=1; \
-	$(MAKE) --no-print-directory -k own-checks eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: at least one step failed"; fi; \
 	exit $$status
 
@@ -26,3 +23,5 @@ own-checks: scan-shift-tuner scan-shift-top xcheck-rtl xcheck-tuner xcheck-top l
 		FLOORPLAN_OPTIONS=--chains
 	$(MAKE) --no-print-directory check-floorplan-top FLOORPLAN_TOP_DEF=build/ddc_top/5_stitch.def \
 		FLOORPLAN_OPTIONS=--chains
+	$(MAKE) --no-print-directory views-top
+	$(MAKE) --no-print-directory pin-table-check pin-table-selftest

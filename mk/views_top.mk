@@ -1,8 +1,8 @@
 # Top views for the hand-off
 
-HELP_TARGETS += views-top views-eco
+HELP_TARGETS += views-top
 
-.PHONY: views-top views-eco
+.PHONY: views-top
 
 TOP_VIEW_CORNERS := slow typ fast
 TOP_MODE_VIEWS := $(foreach mode,func shift,$(foreach corner,$(TOP_VIEW_CORNERS),$(mode)_$(corner)))
@@ -41,15 +41,3 @@ TOP_VIEW_SPEF ?= $(TOP_BUILD)/final.spef
 $(eval $(call top_view_rules,$(TOP_VIEWS_OUT),$(TOP_VIEW_DATABASE),$(TOP_VIEW_SPEF),$(TOP_BUILD)/final.spef))
 
 views-top: $(TOP_VIEWS_OUT)/ddc_top.lef $(foreach view,$(TOP_MODE_VIEWS),$(TOP_VIEWS_OUT)/ddc_top_$(view).lib)
-
-# Top changed by the ECO, release 1.1
-# The views come from the ECO's last layout step and the extraction written with it. They wait
-# for no rule of the ECO, so that writing them can never restart it, and their stamps follow the
-# database and SPEF by content.
-ECO_VIEWS_OUT ?= build/ddc_top_eco
-ECO_VIEW_DATABASE ?= $(ECO_VIEWS_OUT)/eco_6_route.odb
-ECO_VIEW_SPEF ?= $(ECO_VIEWS_OUT)/final.spef
-
-$(eval $(call top_view_rules,$(ECO_VIEWS_OUT),$(ECO_VIEW_DATABASE),$(ECO_VIEW_SPEF),))
-
-views-eco: $(ECO_VIEWS_OUT)/ddc_top.lef $(foreach view,$(TOP_MODE_VIEWS),$(ECO_VIEWS_OUT)/ddc_top_$(view).lib)

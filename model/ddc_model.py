@@ -32,7 +32,8 @@ GAIN_MIN = -8192
 GAIN_MAX = 8191
 MANTISSA = (256, 267, 279, 292, 304, 318, 332, 347,
             362, 378, 395, 412, 431, 450, 470, 490)
-MARKER = (-32768, -32768)
+MARKER_I = -32768
+COUNT_MAX = 65535
 
 # octant fold: (sine and cosine swapped, sine sign, cosine sign)
 OCTANTS = ((False, 1, 1), (True, 1, 1), (True, 1, -1), (False, 1, -1),
@@ -358,6 +359,73 @@ class Channel:
                                    self.fixed, self.fixed_gain)
         result["gain_next"] = self.gain
         return result
+
+
+# Loss markers
+
+def marker_word(count):
+    if count < 1:
+        raise ValueError("a marker counts at least one dropped slot")
+    return ((MARKER_I & 0xFFFF) << 16) | min(count, COUNT_MAX)
+
+
+def is_marker(word):
+    return (word >> 16) & 0xFFFF == MARKER_I & 0xFFFF
+
+
+class LossModel:
+    """Pending markers and their counts, slot by slot"""
+
+    def __init__(self, channels=4):
+        self.channels = channels
+        self.reset()
+
+    def reset(self):
+        self.pending = [False] * self.channels
+        self.count = [0] * self.channels
+
+    def room_needed(self, channel):
+        return 2 if self.pending[channel] else 1
+
+    def dropped(self, enabled, room):
+        """room[c] is the free words in FIFO c when the slot arrives"""
+        return any(enabled >> channel & 1 and room[channel] < self.room_needed(channel)
+                   for channel in range(self.channels))
+
+    def slot(self, enabled, dropped, samples=None):
+        """Words that one slot writes to each channel; the sample is None unless samples are given"""
+        written = [[] for _ in range(self.channels)]
+        for channel in range(self.channels):
+            if not enabled >> channel & 1:
+                continue
+            if dropped:
+                self.pending[channel] = True
+                self.count[channel] = min(self.count[channel] + 1, COUNT_MAX)
+                continue
+            if self.pending[channel]:
+                written[channel].append(marker_word(self.count[channel]))
+                self.pending[channel] = False
+                self.count[channel] = 0
+            written[channel].append(None if samples is None else samples[channel])
+        return written
+
+
+def loss_writes(slots, samples=None):
+    """slots[k] = (enabled mask, dropped, reset before the slot); returns (slot, word) per channel
+
+    samples[c][k] is the sample word of channel c in slot k. Without it the sample is None, so
+    a marker shows as its word and a sample as None. A reset also empties the FIFOs, so the
+    words written before it may never reach the output."""
+    loss = LossModel()
+    writes = [[] for _ in range(loss.channels)]
+    for k, (enabled, dropped, reset) in enumerate(slots):
+        if reset:
+            loss.reset()
+        words = loss.slot(enabled, dropped,
+                          None if samples is None else [column[k] for column in samples])
+        for channel in range(loss.channels):
+            writes[channel] += [(k, word) for word in words[channel]]
+    return writes
 
 
 def run_channels(pairs, writes, ntaps=24):

@@ -19,9 +19,9 @@ EXTRACTIONS = {"slow_1p08V_125C": "maximum RC for the slow corner",
                "fast_1p32V_m40C": "minimum RC for the fast corner"}
 FLAT_FORM = "oas"
 RELEASES = {
-    "1.0": "The top is the layout of release 1.0.",
-    "1.1": ("The top is the 1.0 layout changed by an ECO, which puts each channel's count of dropped "
-            "slots into its loss marker. The tuner is that of release 1.0."),
+    "2.0": ("Both levels are rebuilt from the RTL, which holds the loss marker's count of release 1.1 "
+            "and the power savings of release 2.0. Outlines, pins and the tuners' places are those "
+            "of release 1.1."),
 }
 
 
@@ -63,8 +63,7 @@ def contents(release):
             side = "setup" if corner == "slow" else "hold"
             files[f"reports/{mode}_{corner}.rpt"] = (f"Flat timing, {MODES[mode]}, {side} at the "
                                                     f"{CORNERS[corner]}")
-    if release != "1.0":
-        files["reports/lef_pins.txt"] = "Size and pins of the top abstract compared with release 1.0"
+    files["reports/pin_table.txt"] = "Pins of both abstracts and the tuners' places compared with release 1.1"
     return files
 
 

@@ -48,7 +48,7 @@ module ddc_top (
   logic [3:0][15:0] gain_value;
   logic [3:0][12:0] gain;
   logic [3:0]       fifo_wr_en;
-  logic [31:0]      fifo_wr_data;
+  logic [3:0][31:0] fifo_wr_data;
   logic [3:0]       fifo_full;
   logic [3:0]       fifo_nearly_full;
   logic [3:0]       head_valid;
@@ -245,7 +245,7 @@ module ddc_top (
     .fifo_full        (fifo_full),
     .fifo_nearly_full (fifo_nearly_full),
     .wr_en_q          (fifo_wr_en),
-    .wr_data_q        (fifo_wr_data)
+    .wr_data          (fifo_wr_data)
   );
 
   channel_fifo u_fifo0 (
@@ -253,7 +253,7 @@ module ddc_top (
     .rst_n        (rst_top_n),
     .scan_en      (scan_en),
     .wr_en        (fifo_wr_en[0]),
-    .wr_data      (fifo_wr_data),
+    .wr_data      (fifo_wr_data[0]),
     .full         (fifo_full[0]),
     .nearly_full  (fifo_nearly_full[0]),
     .head_valid_q (head_valid[0]),
@@ -266,7 +266,7 @@ module ddc_top (
     .rst_n        (rst_top_n),
     .scan_en      (scan_en),
     .wr_en        (fifo_wr_en[1]),
-    .wr_data      (fifo_wr_data),
+    .wr_data      (fifo_wr_data[1]),
     .full         (fifo_full[1]),
     .nearly_full  (fifo_nearly_full[1]),
     .head_valid_q (head_valid[1]),
@@ -279,7 +279,7 @@ module ddc_top (
     .rst_n        (rst_top_n),
     .scan_en      (scan_en),
     .wr_en        (fifo_wr_en[2]),
-    .wr_data      (fifo_wr_data),
+    .wr_data      (fifo_wr_data[2]),
     .full         (fifo_full[2]),
     .nearly_full  (fifo_nearly_full[2]),
     .head_valid_q (head_valid[2]),
@@ -292,7 +292,7 @@ module ddc_top (
     .rst_n        (rst_top_n),
     .scan_en      (scan_en),
     .wr_en        (fifo_wr_en[3]),
-    .wr_data      (fifo_wr_data),
+    .wr_data      (fifo_wr_data[3]),
     .full         (fifo_full[3]),
     .nearly_full  (fifo_nearly_full[3]),
     .head_valid_q (head_valid[3]),

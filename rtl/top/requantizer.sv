@@ -11,7 +11,7 @@ module requantizer (
   input  logic [3:0]       fifo_full,
   input  logic [3:0]       fifo_nearly_full,
   output logic [3:0]       wr_en_q,
-  output logic [31:0]      wr_data_q
+  output logic [3:0][31:0] wr_data
 );
 
   localparam logic [31:0] Marker = {16'h8000, 16'h8000};
@@ -22,6 +22,7 @@ module requantizer (
   logic       drop;
   logic [3:0] keep_q;
   logic [3:0] pending_q;
+  logic [31:0] wr_data_q;
 
   assign arrival = |iq_valid;
   assign lacks_room = iq_valid & (fifo_full | (pending_q & fifo_nearly_full));
@@ -53,6 +54,29 @@ module requantizer (
       serve_q <= '0;
     end else begin
       serve_q <= {serve_q[1:0], arrival};
+    end
+  end
+
+  // Count each channel's dropped slots until its marker is written
+  // The cycle after arrival carries only marker writes, so the count is cleared there.
+  logic             marker_cycle;
+  logic [3:0][15:0] lost_q;
+
+  assign marker_cycle = serve_q[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost_q <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (arrival & drop & iq_valid[k]) begin
+          if (~&lost_q[k]) begin
+            lost_q[k] <= lost_q[k] + 16'd1;
+          end
+        end else if (marker_cycle & wr_en_q[k]) begin
+          lost_q[k] <= '0;
+        end
+      end
     end
   end
 
@@ -207,6 +231,13 @@ module requantizer (
     end else begin
       wr_en_q <= {4{scale_valid_q}} & (4'b0001 << scale_chan_q);
       wr_data_q <= {round_i, round_q};
+    end
+  end
+
+  // Put each channel's count into the Q half of its marker
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      wr_data[k] = marker_cycle ? {wr_data_q[31:16], lost_q[k]} : wr_data_q;
     end
   end
 

@@ -21,7 +21,7 @@ module agc_requant_tb;
   logic [3:0][15:0] gain_value;
   logic [3:0][12:0] gain;
   logic [3:0]       wr_en;
-  logic [31:0]      wr_data;
+  logic [3:0][31:0] wr_data;
 
   logic [31:0] vectors [Fields * MaxRecords + 1];
   int          records;
@@ -59,7 +59,7 @@ module agc_requant_tb;
     .fifo_full        (4'b0000),
     .fifo_nearly_full (4'b0000),
     .wr_en_q          (wr_en),
-    .wr_data_q        (wr_data)
+    .wr_data          (wr_data)
   );
 
   function automatic logic [31:0] field(int slot, int channel, int index);
@@ -81,11 +81,11 @@ module agc_requant_tb;
     for (int k = 0; k < 4; k++) begin
       if (wr_en[k]) begin
         if (expected[k].size() == 0) begin
-          $error("channel %0d: unexpected write %h", k, wr_data);
+          $error("channel %0d: unexpected write %h", k, wr_data[k]);
           errors++;
         end else begin
-          if (wr_data !== expected[k][0]) begin
-            $error("channel %0d: wrote %h, expected %h", k, wr_data, expected[k][0]);
+          if (wr_data[k] !== expected[k][0]) begin
+            $error("channel %0d: wrote %h, expected %h", k, wr_data[k], expected[k][0]);
             errors++;
           end
           void'(expected[k].pop_front());

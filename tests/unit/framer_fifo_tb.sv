@@ -5,7 +5,7 @@
 module framer_fifo_tb;
 
   localparam int Slots = 1500;
-  localparam logic [31:0] Marker = 32'h8000_8000;
+  localparam logic [15:0] MarkerTag = 16'h8000;
   localparam logic [12:0] GainUnity = {4'd7, 9'd256};
 
   logic clk = 1'b0;
@@ -15,7 +15,7 @@ module framer_fifo_tb;
   logic [3:0][19:0] iq_q;
   logic [3:0]       iq_valid;
   logic [3:0]       fifo_wr_en;
-  logic [31:0]      fifo_wr_data;
+  logic [3:0][31:0] fifo_wr_data;
   logic [3:0]       fifo_full;
   logic [3:0]       fifo_nearly_full;
   logic [3:0]       head_valid;
@@ -36,6 +36,7 @@ module framer_fifo_tb;
   logic [3:0]  delivered [Slots];
   int          last_slot [4];
   bit          marker_seen [4];
+  int          marker_count [4];
   int          markers [4];
   int          words;
   int          drops;
@@ -57,7 +58,7 @@ module framer_fifo_tb;
     .fifo_full        (fifo_full),
     .fifo_nearly_full (fifo_nearly_full),
     .wr_en_q          (fifo_wr_en),
-    .wr_data_q        (fifo_wr_data)
+    .wr_data          (fifo_wr_data)
   );
 
   for (genvar k = 0; k < 4; k++) begin : g_fifo
@@ -66,7 +67,7 @@ module framer_fifo_tb;
       .rst_n        (rst_n),
       .scan_en      (1'b0),
       .wr_en        (fifo_wr_en[k]),
-      .wr_data      (fifo_wr_data),
+      .wr_data      (fifo_wr_data[k]),
       .full         (fifo_full[k]),
       .nearly_full  (fifo_nearly_full[k]),
       .head_valid_q (head_valid[k]),
@@ -125,12 +126,13 @@ module framer_fifo_tb;
     int slot;
     int skipped;
     words++;
-    if (data == Marker) begin
+    if (data[31:16] == MarkerTag) begin
       if (marker_seen[chan]) begin
         $error("channel %0d: two markers in a row", chan);
         errors++;
       end
       marker_seen[chan] = 1'b1;
+      marker_count[chan] = int'(data[15:0]);
       markers[chan]++;
       return;
     end
@@ -153,6 +155,10 @@ module framer_fifo_tb;
     end
     if ((skipped != 0) != marker_seen[chan]) begin
       $error("channel %0d: slot %0d after %0d skipped slots, marker %0d", chan, slot, skipped, marker_seen[chan]);
+      errors++;
+    end
+    if (marker_seen[chan] && marker_count[chan] != ((skipped > 65535) ? 65535 : skipped)) begin
+      $error("channel %0d: marker counts %0d slots, %0d were dropped", chan, marker_count[chan], skipped);
       errors++;
     end
     marker_seen[chan] = 1'b0;

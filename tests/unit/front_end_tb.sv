@@ -11,7 +11,7 @@ module front_end_tb;
   localparam int HB2_FIRST = 10;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic scan_en = 1'b0;
 
   always #4.8828125 clk = ~clk;
@@ -157,6 +157,9 @@ module front_end_tb;
     errors = 0;
     checks = 0;
     v_seen = 0;
+
+    // Assert the reset with a falling edge, as the asynchronous resets need
+    #1 rst_n = 1'b0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     while (cycle < pairs + HB2_FIRST + 2) begin
