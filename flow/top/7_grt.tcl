@@ -66,6 +66,14 @@ check_placement -verbose
 global_route -start_incremental
 global_route -end_incremental
 
+# Repair slew and load again
+# Setup repair buffers after the first pass, and one of its buffers drove 394 fF once routed.
+repair_design -case_ports -slew_margin $repair_margin -cap_margin $repair_margin
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+
 # Repair hold again
 # The diodes and the new routes cost short paths some of their hold margin.
 repair_timing -hold -hold_margin $hold_margin
