@@ -142,7 +142,7 @@ proc scan_source_net {block name} {
 
 # Connect a chain's last net to its sink: an instance's input pin given as INST/PIN, or an output
 # port that the netlist ties to a constant. The constant is replaced behind the last buffer
-# before the port.
+# before the port that drives nothing else.
 proc scan_attach_sink {block name net} {
     set slash [string last / $name]
     if {$slash >= 0} {
@@ -173,6 +173,8 @@ proc scan_attach_sink {block name net} {
         error "scan: $name does not carry a constant"
     }
     while {$old ne "NULL"} {
+        # A buffer that feeds other loads as well keeps its input
+        if {[llength [net_loads $old]] + [llength [$old getBTerms]] > 1} break
         set driver [net_driver $old]
         if {$driver eq "NULL" || ![master_is_buffer [[$driver getInst] getMaster]]} break
         set consumer [cell_input [$driver getInst]]
