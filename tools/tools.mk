@@ -8,3 +8,5 @@ THREADS    ?= 8
 export THREADS
 # Synthesis keeps the 4 threads that the recorded netlists were built with
 SYNTH_THREADS := 4
+# Simulator for layout netlists, with the cells' timing off
+SIM_NETLIST := tools/sim_netlist
