@@ -672,3 +672,65 @@ Step           Work
 ``6_route``    route the touched nets globally and in detail
 ``7_final``    netlist, DEF, extraction and timing reports
 =============  =================================================================
+
+Release 2.0: power
+------------------
+
+Release 2.0 lowers the power that sign-off measures on the workload case at the
+typical corner in ``func`` (``power_mw``), with the function of release 1.1,
+its footprint (outlines, the top's pins, the tuners' places and the tuner's pin
+placement) and every specification row of the README held. The workload, the
+period, the SDCs' loads and drivers and the SRAMs' Liberty stay as they are.
+
+The breakdown of the 2.0 source before any change (run ``power_1``) gives the
+top 112.96 mW, 103.97 mW of it in the four tuners (25.99 mW each) and 8.99 mW
+in the top's own cells. In the tuner, flops take 13.81 mW, the clock tree 3.73,
+other logic 6.66 and the tap SRAM 1.79. A flop whose clock runs takes 4.4 uW
+even with its data standing still, so the savings come from clocks that run
+without need and from reads whose result is already at hand.
+
+Each saving below was judged after clock tree synthesis with ``make
+power-est-tuner`` and ``make power-est-top`` (placement parasitics, the
+workload's activity from the stage's netlist). That estimate read 26.46 mW for
+the 1.1 tuner at the same stage, 1.8% above sign-off's figure.
+
+==================================  ==========  ===================================================
+Change                              Tuner (mW)  Cause in the breakdown
+==================================  ==========  ===================================================
+``u_fir`` sample window as a ring   -2.33       864 window flops load every second cycle, although
+of 24 entries                                   one new sample needs one entry. Each entry gets its
+                                                own gate, and the reads select by pointer.
+Tap cache in ``u_fir``              -2.14       The SRAM is read six times every output period
+                                                (1.79 mW) although the set rarely changes. The
+                                                words of the last set read stay in six gated
+                                                registers, and writes into that set load them too.
+Load enables on registers read      -0.2        The tuner's ``reg_addr``/``reg_wdata`` pin registers
+only with a valid                               and ``ram_wdata`` load every cycle.
+Tuner clock tree: sink clusters     -1.3        438 sg13g2_buf_4 drive clusters of eight flops, and
+driven by sg13g2_buf_2, no cell                 the tree grew to 500 sg13g2_buf_8 once the ring's
+above sg13g2_buf_8                              gates were in.
+==================================  ==========  ===================================================
+
+At the top, the hub's four copies of the tuners' write port (172 flops) and the
+requantizer's 64 loss counts load every cycle but change only with a write or a
+slot. Gating them lowered the top's own estimate from 9.14 to 7.67 mW.
+
+Rings for the two sample lines of ``u_hb2`` were tried as well and are not
+taken. Their 522 flops stopped clocking, but every entry's data pin now sees
+each new sample, and the pointer selection toggles as much as the shifting did
+(estimate +0.05 mW). ``u_hb1``, ``u_mixer`` and ``u_nco`` carry new data every
+cycle. Removing resets saves nothing here, since every flop of the kit has a
+reset pin and one without a reset gets a tie cell. The flops are already the
+smallest size, and hold buffers take 0.003 mW.
+
+The goals are set from these estimates, scaled by the estimate's 1.8% excess:
+
+==========  ==================  ============  =========================================
+Level       ``power_mw`` goal   1.1 figure    Expected
+==========  ==================  ============  =========================================
+ddc_tuner   at most 22.0 mW     25.99 mW      about 21.2 mW
+ddc_top     at most 95.9 mW     112.86 mW     about 92.5 mW (4 x 21.2 + 7.5), 18% below 1.1
+==========  ==================  ============  =========================================
+
+Both goals stand as ``[[goal]]`` entries in ``signoff/ddc_tuner.toml`` and
+``signoff/ddc_top.toml``.

@@ -13,6 +13,9 @@ POWER_MIN_ANNOTATED ?= 0.95
 POWER_SIM_TIMEOUT ?= 3600
 POWER_TUNER ?= $(POWER_BUILD)/ddc_tuner/$(POWER_CASE)/instances.tsv
 POWER_PYTHON := $(or $(PYTHON_EXE),python3)
+# Sign-off folder whose power results the breakdown reads, and the folder it writes
+POWER_SIGNOFF ?= build/signoff
+POWER_SIGNOFF_OUT ?= signoff
 
 # Kit views at the typical corner
 POWER_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -134,16 +137,16 @@ power-est-top: $(call power_dir,ddc_top)/summary.txt
 
 # Breakdown of the last sign-off's figures, for comparison
 power-signoff-tuner:
-	@mkdir -p $(POWER_BUILD)/ddc_tuner/signoff
-	@$(POWER_PYTHON) scripts/power_breakdown.py --instances build/signoff/ddc_tuner/power/instances.tsv \
-		--netlist build/signoff/ddc_tuner/layout/final.v --gates build/signoff/ddc_tuner/activity/activity.tcl \
-		--title "ddc_tuner sign-off on the workload run" --out $(POWER_BUILD)/ddc_tuner/signoff/summary.txt > /dev/null
-	@cat $(POWER_BUILD)/ddc_tuner/signoff/summary.txt
+	@mkdir -p $(POWER_BUILD)/ddc_tuner/$(POWER_SIGNOFF_OUT)
+	@$(POWER_PYTHON) scripts/power_breakdown.py --instances $(POWER_SIGNOFF)/ddc_tuner/power/instances.tsv \
+		--netlist $(POWER_SIGNOFF)/ddc_tuner/layout/final.v --gates $(POWER_SIGNOFF)/ddc_tuner/activity/activity.tcl \
+		--title "ddc_tuner sign-off on the workload run" --out $(POWER_BUILD)/ddc_tuner/$(POWER_SIGNOFF_OUT)/summary.txt > /dev/null
+	@cat $(POWER_BUILD)/ddc_tuner/$(POWER_SIGNOFF_OUT)/summary.txt
 
 power-signoff-top:
-	@mkdir -p $(POWER_BUILD)/ddc_top/signoff
-	@$(POWER_PYTHON) scripts/power_breakdown.py --instances build/signoff/ddc_top/power/instances.tsv \
-		--netlist build/signoff/ddc_top/layout/final.v --gates build/signoff/ddc_top/activity/activity.tcl \
-		--tuner build/signoff/ddc_tuner/power/instances.tsv \
-		--title "ddc_top sign-off on the workload run" --out $(POWER_BUILD)/ddc_top/signoff/summary.txt > /dev/null
-	@cat $(POWER_BUILD)/ddc_top/signoff/summary.txt
+	@mkdir -p $(POWER_BUILD)/ddc_top/$(POWER_SIGNOFF_OUT)
+	@$(POWER_PYTHON) scripts/power_breakdown.py --instances $(POWER_SIGNOFF)/ddc_top/power/instances.tsv \
+		--netlist $(POWER_SIGNOFF)/ddc_top/layout/final.v --gates $(POWER_SIGNOFF)/ddc_top/activity/activity.tcl \
+		--tuner $(POWER_SIGNOFF)/ddc_tuner/power/instances.tsv \
+		--title "ddc_top sign-off on the workload run" --out $(POWER_BUILD)/ddc_top/$(POWER_SIGNOFF_OUT)/summary.txt > /dev/null
+	@cat $(POWER_BUILD)/ddc_top/$(POWER_SIGNOFF_OUT)/summary.txt

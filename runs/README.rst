@@ -28,6 +28,7 @@ release_2          both PASS        +0.570          0          +0.069       0   
 eco_1              ECO PASS         +0.573          0          +0.070       0         0       198,265
 release_3          three PASS       +0.573          0          +0.070       0         0       clean rebuild
 rebuild_4          three PASS       +0.573          0          +0.070       0         0       new machine
+power_1            top power, IR    +0.541          0          +0.066       0         0       2.0 source
 =================  ===============  ==============  =========  ===========  ========  ======  ====================
 
 Areas are cell areas without fillers, except where marked. Hold at placement

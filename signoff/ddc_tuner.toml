@@ -78,3 +78,8 @@ output_ns = [0.0, 16.0]
 driver = "sg13g2_buf_4"
 load_ff = 114
 against = "mean"
+
+# Release 2.0 lowers the workload's power (plan, "Release 2.0: power")
+[[goal]]
+figure = "power_mw"
+max = 22.0
