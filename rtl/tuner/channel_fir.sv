@@ -191,30 +191,109 @@ module channel_fir #(
   );
 
   // Sample window
-  // window[t] holds v[m - t] for the newest sample m. It keeps shifting during an output, so the
-  // reads below add the shifts made since the boundary.
-  logic signed [17:0] window_i [NTAPS];
-  logic signed [17:0] window_q [NTAPS];
+  // The window is a ring of NTAPS entries, so each new sample loads one entry and the others keep
+  // their clocks stopped. base_q is the entry of the newest sample at the boundary, and each read
+  // takes the entry that lies as many samples behind it as its tap's index.
+  localparam int POINTER_BITS = $clog2(NTAPS);
+  localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(NTAPS - 1);
+
+  logic [POINTER_BITS-1:0] write_ptr;
+  logic [POINTER_BITS-1:0] base_q;
+  logic signed [17:0]      window_i [NTAPS];
+  logic signed [17:0]      window_q [NTAPS];
+  logic [NTAPS-1:0]        entry_clk;
 
   always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int t = 0; t < NTAPS; t++) begin
-        window_i[t] <= '0;
-        window_q[t] <= '0;
-      end
+      write_ptr <= '0;
+    end else if (write_ptr == LAST_ENTRY) begin
+      write_ptr <= '0;
     end else begin
-      window_i[0] <= v_i;
-      window_q[0] <= v_q;
-      for (int t = 1; t < NTAPS; t++) begin
-        window_i[t] <= window_i[t-1];
-        window_q[t] <= window_q[t-1];
+      write_ptr <= write_ptr + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_q <= '0;
+    end else if (boundary) begin
+      base_q <= write_ptr;
+    end
+  end
+
+  for (genvar entry = 0; entry < NTAPS; entry++) begin : g_entry
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(v_valid && (write_ptr == POINTER_BITS'(entry))),
+      .test_enable(scan_en),
+      .gclk(entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry] or negedge rst_n) begin
+      if (!rst_n) begin
+        window_i[entry] <= '0;
+        window_q[entry] <= '0;
+      end else begin
+        window_i[entry] <= v_i;
+        window_q[entry] <= v_q;
       end
     end
   end
 
-  // Select the samples of taps 2j and 2j+1
-  // Word j is on ram_rdata two cycles after the boundary plus j, when (j + 1) / 2 new samples
-  // have shifted in.
+  // Entries of taps 2j and 2j+1
+  // Word j is on ram_rdata two cycles after the boundary plus j. The entries are found one cycle
+  // ahead, from pick_next, and held in registers.
+  logic [WORDS-1:0]        pick_next;
+  logic [POINTER_BITS-1:0] near_even_sel;
+  logic [POINTER_BITS-1:0] far_even_sel;
+  logic [POINTER_BITS-1:0] near_odd_sel;
+  logic [POINTER_BITS-1:0] far_odd_sel;
+  logic [POINTER_BITS-1:0] near_even_sel_q;
+  logic [POINTER_BITS-1:0] far_even_sel_q;
+  logic [POINTER_BITS-1:0] near_odd_sel_q;
+  logic [POINTER_BITS-1:0] far_odd_sel_q;
+
+  assign pick_next = {pick_q[WORDS-2:0], slot == 4'd0};
+
+  function automatic logic [POINTER_BITS-1:0] behind(input logic [POINTER_BITS-1:0] base,
+                                                     input int distance);
+    logic [POINTER_BITS:0] difference;
+    difference = {1'b0, base} - (POINTER_BITS+1)'(distance);
+    if (difference[POINTER_BITS]) begin
+      difference = difference + (POINTER_BITS+1)'(NTAPS);
+    end
+    return difference[POINTER_BITS-1:0];
+  endfunction
+
+  always_comb begin
+    near_even_sel = '0;
+    far_even_sel = '0;
+    near_odd_sel = '0;
+    far_odd_sel = '0;
+    for (int j = 0; j < WORDS; j++) begin
+      if (pick_next[j]) begin
+        near_even_sel = behind(base_q, 2*j);
+        far_even_sel = behind(base_q, NTAPS-1 - 2*j);
+        near_odd_sel = behind(base_q, 2*j+1);
+        far_odd_sel = behind(base_q, NTAPS-2 - 2*j);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      near_even_sel_q <= '0;
+      far_even_sel_q <= '0;
+      near_odd_sel_q <= '0;
+      far_odd_sel_q <= '0;
+    end else if (|pick_next) begin
+      near_even_sel_q <= near_even_sel;
+      far_even_sel_q <= far_even_sel;
+      near_odd_sel_q <= near_odd_sel;
+      far_odd_sel_q <= far_odd_sel;
+    end
+  end
+
   logic signed [17:0] near_even_i;
   logic signed [17:0] far_even_i;
   logic signed [17:0] near_odd_i;
@@ -224,26 +303,14 @@ module channel_fir #(
   logic signed [17:0] near_odd_q;
   logic signed [17:0] far_odd_q;
 
-  always_comb begin
-    near_even_i = '0;
-    far_even_i = '0;
-    near_odd_i = '0;
-    far_odd_i = '0;
-    near_even_q = '0;
-    far_even_q = '0;
-    near_odd_q = '0;
-    far_odd_q = '0;
-    for (int j = 0; j < WORDS; j++) begin
-      near_even_i = near_even_i | (window_i[2*j + (j+1)/2] & {18{pick_q[j]}});
-      far_even_i = far_even_i | (window_i[NTAPS-1 - 2*j + (j+1)/2] & {18{pick_q[j]}});
-      near_odd_i = near_odd_i | (window_i[2*j+1 + (j+1)/2] & {18{pick_q[j]}});
-      far_odd_i = far_odd_i | (window_i[NTAPS-2 - 2*j + (j+1)/2] & {18{pick_q[j]}});
-      near_even_q = near_even_q | (window_q[2*j + (j+1)/2] & {18{pick_q[j]}});
-      far_even_q = far_even_q | (window_q[NTAPS-1 - 2*j + (j+1)/2] & {18{pick_q[j]}});
-      near_odd_q = near_odd_q | (window_q[2*j+1 + (j+1)/2] & {18{pick_q[j]}});
-      far_odd_q = far_odd_q | (window_q[NTAPS-2 - 2*j + (j+1)/2] & {18{pick_q[j]}});
-    end
-  end
+  assign near_even_i = window_i[near_even_sel_q];
+  assign far_even_i = window_i[far_even_sel_q];
+  assign near_odd_i = window_i[near_odd_sel_q];
+  assign far_odd_i = window_i[far_odd_sel_q];
+  assign near_even_q = window_q[near_even_sel_q];
+  assign far_even_q = window_q[far_even_sel_q];
+  assign near_odd_q = window_q[near_odd_sel_q];
+  assign far_odd_q = window_q[far_odd_sel_q];
 
   // Pre-add and tap capture
   // ram_rdata goes straight into tap_q: the SRAM's clock-to-output leaves no room for logic.
