@@ -64,7 +64,17 @@ module requantizer (
 
   assign marker_cycle = serve_q[0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the counts only in the two cycles of a slot that can change them
+  logic lost_clk;
+
+  clock_gate u_lost_gate (
+    .clk         (clk),
+    .enable      (arrival | marker_cycle),
+    .test_enable (scan_en),
+    .gclk        (lost_clk)
+  );
+
+  always_ff @(posedge lost_clk or negedge rst_n) begin
     if (!rst_n) begin
       lost_q <= '0;
     end else begin

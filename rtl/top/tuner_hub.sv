@@ -45,8 +45,6 @@ module tuner_hub (
       smp_valid_q <= '0;
       hub_rdy_q <= '0;
       reg_valid_q <= '0;
-      reg_addr_q <= '0;
-      reg_wdata_q <= '0;
       iq_valid_q <= '0;
       pwr_valid_q <= '0;
     end else begin
@@ -54,10 +52,31 @@ module tuner_hub (
       smp_valid_q <= {4{adc_valid_pin_q}};
       hub_rdy_q <= tuner_reg_ready;
       reg_valid_q <= wr_take;
-      reg_addr_q <= {4{wr_addr}};
-      reg_wdata_q <= {4{wr_data}};
       iq_valid_q <= tuner_iq_valid;
       pwr_valid_q <= tuner_pwr_valid;
+    end
+  end
+
+  // Load each tuner's write port only with the word that it takes
+  // A tuner reads the address and data only while its valid is high.
+  for (genvar tuner = 0; tuner < 4; tuner++) begin : g_write
+    logic write_clk;
+
+    clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (wr_take[tuner]),
+      .test_enable (scan_en),
+      .gclk        (write_clk)
+    );
+
+    always_ff @(posedge write_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        reg_addr_q[tuner] <= '0;
+        reg_wdata_q[tuner] <= '0;
+      end else begin
+        reg_addr_q[tuner] <= wr_addr;
+        reg_wdata_q[tuner] <= wr_data;
+      end
     end
   end
 

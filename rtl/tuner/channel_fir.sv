@@ -91,12 +91,28 @@ module channel_fir #(
       ram_wen <= 1'b0;
       ram_ren <= 1'b0;
       ram_addr <= '0;
-      ram_wdata <= '0;
     end else begin
       ram_men <= read_next | write_next;
       ram_wen <= write_next;
       ram_ren <= read_next;
       ram_addr <= read_next ? {set_next, 1'b0, slot_next} : tap_wr_addr;
+    end
+  end
+
+  // Load the write data only for a write, since the SRAM ignores it otherwise
+  logic wdata_clk;
+
+  clock_gate u_wdata_gate (
+    .clk(clk),
+    .enable(write_next),
+    .test_enable(scan_en),
+    .gclk(wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_wdata <= '0;
+    end else begin
       ram_wdata <= tap_wr_data;
     end
   end

@@ -47,12 +47,28 @@ module ddc_tuner #(
       smp_data_pin_q  <= '0;
       smp_valid_pin_q <= 1'b0;
       reg_valid_pin_q <= 1'b0;
-      reg_addr_pin_q  <= '0;
-      reg_wdata_pin_q <= '0;
     end else begin
       smp_data_pin_q  <= smp_data;
       smp_valid_pin_q <= smp_valid;
       reg_valid_pin_q <= reg_valid;
+    end
+  end
+
+  // Load the register word only with its valid, since the configuration reads it with no other
+  logic gclk_reg;
+
+  clock_gate u_gate_reg (
+    .clk         (clk),
+    .enable      (reg_valid),
+    .test_enable (scan_en),
+    .gclk        (gclk_reg)
+  );
+
+  always_ff @(posedge gclk_reg or negedge rst_tuner_n) begin
+    if (!rst_tuner_n) begin
+      reg_addr_pin_q  <= '0;
+      reg_wdata_pin_q <= '0;
+    end else begin
       reg_addr_pin_q  <= reg_addr;
       reg_wdata_pin_q <= reg_wdata;
     end
