@@ -65,7 +65,14 @@ module channel_fir #(
 
   // Take tap writes only in the slots before a free one. None is taken while idle after reset,
   // because the first v_last can't be foreseen and its read of word 0 must not wait.
-  assign read_next = slot_next < READ_SLOTS;
+  // Read the SRAM only in an output period whose set the tap cache does not hold
+  logic       hit_q;
+  logic       hit_next;
+  logic       cache_valid_q;
+  logic [4:0] cache_set_q;
+
+  assign hit_next = boundary ? (cache_valid_q && (set_sel == cache_set_q)) : hit_q;
+  assign read_next = (slot_next < READ_SLOTS) && !hit_next;
   assign tap_wr_ready = (slot >= READ_SLOTS - 4'd1) && (slot < LAST_SLOT);
   assign write_next = tap_wr_valid & tap_wr_ready;
   assign set_next = boundary ? set_sel : set_q;
@@ -328,8 +335,57 @@ module channel_fir #(
   assign near_odd_q = window_q[near_odd_sel_q];
   assign far_odd_q = window_q[far_odd_sel_q];
 
+  // Tap cache
+  // The words of the last set read stay in registers. A period that selects the same set takes
+  // them from there, and a tap write into that set also loads the cached word, as the SRAM would.
+  // The fill of the last word can meet a write in one cycle, and the write is the newer.
+  logic [31:0]      cache_word [WORDS];
+  logic [WORDS-1:0] cache_clk;
+  logic [WORDS-1:0] write_hit;
+  logic [31:0]      cache_pick;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_q <= 1'b0;
+      cache_valid_q <= 1'b0;
+      cache_set_q <= '0;
+    end else if (boundary) begin
+      hit_q <= hit_next;
+      cache_valid_q <= 1'b1;
+      cache_set_q <= set_sel;
+    end
+  end
+
+  for (genvar word = 0; word < WORDS; word++) begin : g_cache
+    assign write_hit[word] = ram_wen && (ram_addr[9:5] == cache_set_q) && !ram_addr[4]
+                          && (ram_addr[3:0] == 4'(word));
+
+    clock_gate u_cache_gate (
+      .clk(clk),
+      .enable((pick_q[word] && !hit_q) || write_hit[word]),
+      .test_enable(scan_en),
+      .gclk(cache_clk[word])
+    );
+
+    always_ff @(posedge cache_clk[word] or negedge rst_n) begin
+      if (!rst_n) begin
+        cache_word[word] <= '0;
+      end else begin
+        cache_word[word] <= write_hit[word] ? ram_wdata : ram_rdata;
+      end
+    end
+  end
+
+  always_comb begin
+    cache_pick = '0;
+    for (int j = 0; j < WORDS; j++) begin
+      cache_pick = cache_pick | (cache_word[j] & {32{pick_q[j]}});
+    end
+  end
+
   // Pre-add and tap capture
-  // ram_rdata goes straight into tap_q: the SRAM's clock-to-output leaves no room for logic.
+  // Only a selector stands between ram_rdata and tap_q, since the SRAM's clock-to-output leaves
+  // little room for logic.
   logic signed [18:0] pre_even_i;
   logic signed [18:0] pre_odd_i;
   logic signed [18:0] pre_even_q;
@@ -348,7 +404,7 @@ module channel_fir #(
       pre_odd_i <= 19'(near_odd_i) + 19'(far_odd_i);
       pre_even_q <= 19'(near_even_q) + 19'(far_even_q);
       pre_odd_q <= 19'(near_odd_q) + 19'(far_odd_q);
-      tap_q <= ram_rdata;
+      tap_q <= hit_q ? cache_pick : ram_rdata;
     end
   end
 

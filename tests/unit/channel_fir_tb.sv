@@ -90,6 +90,10 @@ module channel_fir_tb;
   int          written = 0;
   int          last_boundary = -1000;
   int          last_set = 0;
+  int          cached_set = -1;
+  int          cache_hits = 0;
+  int          selected_rewrites = 0;
+  bit          last_hit = 1'b0;
   int          last_u_valid = -1;
   bit          write_due = 1'b0;
   bit          write_taken = 1'b0;
@@ -144,7 +148,13 @@ module channel_fir_tb;
     if (rst_n) begin
       automatic int since = edge_count - last_boundary;
 
-      if (since >= 1 && since <= WORDS) begin
+      if (since >= 1 && since <= WORDS && last_hit) begin
+        if (ram_ren) begin
+          $display("FAIL: edge %0d read word %0d of set %0d, which the tap cache holds",
+                   edge_count, since - 1, last_set);
+          errors++;
+        end
+      end else if (since >= 1 && since <= WORDS) begin
         if (!(ram_men && ram_ren && !ram_wen && ram_addr == 10'(32 * last_set + since - 1))) begin
           $display("FAIL: edge %0d expected read of word %0d of set %0d, saw men=%b ren=%b wen=%b addr=%0d",
                    edge_count, since - 1, last_set, ram_men, ram_ren, ram_wen, ram_addr);
@@ -202,6 +212,11 @@ module channel_fir_tb;
         expected.push_back(item);
         last_boundary = edge_count;
         last_set = set_sel;
+        last_hit = cached_set == int'(set_sel);
+        cached_set = int'(set_sel);
+        if (last_hit) begin
+          cache_hits++;
+        end
       end
 
       if (u_valid) begin
@@ -375,6 +390,13 @@ module channel_fir_tb;
       set_locked[target] = 1'b0;
     end
 
+    // Rewrite the selected set while it is in use, so that the tap cache must follow the writes
+    for (int round = 0; round < 4; round++) begin
+      repeat (40) @(negedge clk);
+      load_set(int'(set_sel), $urandom_range(0, 5));
+      selected_rewrites++;
+    end
+
     wait (checked >= OUTPUTS);
     repeat (20) @(posedge clk);
     if (expected.size() > 2) begin
@@ -383,7 +405,10 @@ module channel_fir_tb;
     end
     $display("channel_fir_tb: NTAPS=%0d, %0d outputs checked (%0d saturated, %0d before the taps were loaded), %0d tap words written",
              NTAPS, checked, saturated, skipped, written);
-    if (errors == 0 && checked >= OUTPUTS && saturated > 0 && saturated < checked / 2) begin
+    $display("channel_fir_tb: %0d periods took their taps from the cache, %0d rewrites of the selected set",
+             cache_hits, selected_rewrites);
+    if (errors == 0 && checked >= OUTPUTS && saturated > 0 && saturated < checked / 2
+        && cache_hits > 0 && selected_rewrites == 4) begin
       $display("PASS: channel_fir_tb");
     end else begin
       $display("FAIL: channel_fir_tb, %0d errors", errors);
