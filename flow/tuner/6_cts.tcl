@@ -25,7 +25,9 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance \
-    -max_skew $cts_max_skew
+    -max_skew $cts_max_skew \
+    -sink_clustering_buffer $cts_cluster_buffer \
+    -buf_list $cts_buffers
 report_cts -out_file $build/6_cts.tree.rpt
 
 # Budget the ports from the tree's mean arrival

@@ -75,6 +75,11 @@ set cts_cluster_diameter 60
 # 450 um builds 9 levels and 1.6 ns with less skew.
 set cts_buffer_distance 450
 set cts_max_skew 0.15
+# Clusters of eight flops are driven by sg13g2_buf_2 and no tree cell is larger than
+# sg13g2_buf_8. The builder's own choice put sg13g2_buf_4 on every cluster and up to 500
+# sg13g2_buf_8 in the tree, for 1.3 mW more on the workload at the same skew.
+set cts_cluster_buffer sg13g2_buf_2
+set cts_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set sram_outputs A_DOUT*
 set sram_clock_ahead 0.05
 # The SRAM's inputs ask up to 0.92 ns of hold at the slow corner, and estimates before routing
