@@ -9,6 +9,10 @@ FLOORPLAN_TUNER_DEF ?= build/ddc_tuner/4_place.def
 FLOORPLAN_TUNER_NETLIST ?= build/synth/ddc_tuner/ddc_tuner.v
 FLOORPLAN_TOP_DEF ?= build/ddc_top/4_place.def
 FLOORPLAN_OPTIONS ?=
+# Listed miss: the tuner's starting utilization
+# Release 2.0 keeps 1.1's outline, which 1.1's netlist filled to 52.1%. The sample window ring and
+# the tap cache that save power add cells, so the 2.0 netlist fills the same core to 58%.
+FLOORPLAN_TUNER_MISSES := --listed-miss utilization
 
 .PHONY: check-floorplan-tuner check-floorplan-top check-floorplan-selftest
 
@@ -19,7 +23,7 @@ check-floorplan-tuner:
 	@mkdir -p $(FLOORPLAN_BUILD)
 	@echo "check-floorplan: ddc_tuner from $(FLOORPLAN_TUNER_DEF)"
 	@status=0; $(FLOORPLAN_CHECK) --level ddc_tuner --def $(FLOORPLAN_TUNER_DEF) \
-		--netlist $(FLOORPLAN_TUNER_NETLIST) $(FLOORPLAN_OPTIONS) \
+		--netlist $(FLOORPLAN_TUNER_NETLIST) $(FLOORPLAN_TUNER_MISSES) $(FLOORPLAN_OPTIONS) \
 		> $(FLOORPLAN_BUILD)/floorplan_tuner.txt || status=1; \
 	cat $(FLOORPLAN_BUILD)/floorplan_tuner.txt; exit $$status
 

@@ -790,12 +790,20 @@ class ChainTracer:
 # Checks
 
 class Report:
-    def __init__(self):
+    def __init__(self, listed_misses=()):
         self.failed = False
+        self.listed_misses = set(listed_misses)
 
     def result(self, name, passed, figure, limit):
-        if passed:
+        # A listed miss is reported and kept out of the verdict, and fails once it passes
+        listed = name in self.listed_misses
+        if passed and listed:
+            print(f"FAIL {name}: {figure}, passes although it is listed as a miss", flush=True)
+            self.failed = True
+        elif passed:
             print(f"PASS {name}: {figure}", flush=True)
+        elif listed:
+            print(f"MISS {name} (listed): {figure}, {limit}", flush=True)
         else:
             print(f"FAIL {name}: {figure}, {limit}", flush=True)
             self.failed = True
@@ -1107,9 +1115,11 @@ def main():
     parser.add_argument("--chains", action="store_true", help="fail unless the scan chains are stitched")
     parser.add_argument("--flow", help="folder of the level's layout scripts and settings.tcl")
     parser.add_argument("--lef", action="append", default=[], help="further LEF, such as the tuner abstract")
+    parser.add_argument("--listed-miss", action="append", default=[],
+                        help="check whose failure is a listed miss, reported but not failing the run")
     args = parser.parse_args()
 
-    report = Report()
+    report = Report(args.listed_miss)
     try:
         flow_dir = Path(args.flow) if args.flow else ROOT / "flow" / ("tuner" if args.level == "ddc_tuner" else "top")
         settings_path = flow_dir / "settings.tcl"

@@ -289,6 +289,8 @@ tuner_good.def | ddc_tuner | --chains --netlist CASES/tuner_good.v | none | the 
 tuner_unstitched.def | ddc_tuner | | none | scan inputs still tied low, so the chains are not run
 tuner_unstitched.def | ddc_tuner | --chains | scan_chains | scan inputs still tied low while chains are required
 tuner_low.def | ddc_tuner | | utilization | too few cells, 45% of the free core
+tuner_low.def | ddc_tuner | --listed-miss utilization | none | the same, with utilization listed as a miss
+tuner_good.def | ddc_tuner | --listed-miss utilization | utilization | utilization listed as a miss but within its limit
 tuner_off_grid.def | ddc_tuner | | outline_grid | die width 470.64 um, half a site off
 tuner_sram_mx.def | ddc_tuner | | sram_orientation | SRAM placed MX with its pins facing north
 tuner_sram_low.def | ddc_tuner | | sram_north | SRAM 8 um below the core's north edge
