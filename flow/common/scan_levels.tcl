@@ -227,7 +227,8 @@ proc stitch_scan_segments {chains avoid_last lockup_master tie_high_master clock
 }
 
 # Follow every chain from its scan input through its top flops, its lockup latch and the gate
-# behind it, whose other input must come from the scan enable port, and the lower level's pins
+# behind it (of any drive strength, since repair may resize it), whose other input must come
+# from the scan enable port, and the lower level's pins
 # to its scan output. Each top scan flop must be passed exactly once, without inversion.
 # Returns the segment lengths.
 proc trace_scan_segments {chains lockup_master gate_master enable_port} {
@@ -284,7 +285,7 @@ proc trace_scan_segments {chains lockup_master gate_master enable_port} {
         foreach hit [scan_reach [[$lockup findITerm Q] getNet]] {
             lassign $hit term inverted
             if {[string match *dbBTerm* $term] || $inverted} continue
-            if {[[[$term getInst] getMaster] getName] eq $gate_master} {
+            if {[regsub {_[0-9]+$} [[[$term getInst] getMaster] getName] ""] eq [regsub {_[0-9]+$} $gate_master ""]} {
                 lappend gates [$term getInst]
             }
         }
