@@ -34,7 +34,7 @@ ci-flows:
 ci-checks: model-test cases-check check-floorplan-selftest check-ntaps latency supply-sources-selftest ir-stack-selftest \
 	lef-pins-selftest
 
-ci-units: unit-front unit-fir unit-config unit-power unit-top
+ci-units: unit-front unit-fir unit-fir-mutants unit-config unit-power unit-top
 
 # Bench, mutants and coverage at both levels
 ci-function-top:

@@ -43,3 +43,37 @@ unit-power:
 
 check-ntaps:
 	SIM=$(SIM) CLOCK_GATE_SRC=$(UNIT_BACK_GATE) CELL_MODEL=$(UNIT_BACK_CELL) OUT=$(UNIT_BACK_DIR)/ntaps tests/check_ntaps.sh
+
+# Tap cache mutants
+# Four mutants of the tap cache survived sign-off's draw, since the bench at the top never writes
+# into the selected set and a cache that never holds a set changes no output. Each runs here on a
+# copy of the RTL under the unit bench, which checks the SRAM schedule and rewrites the selected
+# set, and must fail it.
+FIR_MUTANTS_DIR := $(UNIT_BACK_DIR)/fir_mutants
+FIR_MUTANTS_CASES := tests/cases/fir_mutants.txt
+
+HELP_TARGETS += unit-fir-mutants
+.PHONY: unit-fir-mutants
+
+unit-fir-mutants:
+	@rm -rf $(FIR_MUTANTS_DIR) && mkdir -p $(FIR_MUTANTS_DIR)
+	@count=0; failures=0; \
+	while IFS='|' read -r name line edit; do \
+		case "$$name" in \#*|"") continue ;; esac; \
+		name=$$(echo $$name); line=$$(echo $$line); edit=$$(echo "$$edit" | sed 's/^ *//'); \
+		count=$$((count + 1)); \
+		copy=$(FIR_MUTANTS_DIR)/$$name.sv; \
+		sed "$${line}$${edit}" rtl/tuner/channel_fir.sv > $$copy; \
+		if cmp -s $$copy rtl/tuner/channel_fir.sv; then \
+			echo "fir-mutants: FAIL $$name changed nothing at line $$line"; failures=$$((failures + 1)); continue; fi; \
+		$(SIM) -DFUNCTIONAL $(filter-out rtl/tuner/channel_fir.sv tests/unit/channel_fir_tb.sv,$(UNIT_FIR_FILES)) \
+			$$copy tests/unit/channel_fir_tb.sv --top channel_fir_tb -G NTAPS=24 --seed $(UNIT_BACK_SEED) \
+			+seed=$(UNIT_BACK_SEED) > $(FIR_MUTANTS_DIR)/$$name.log 2>&1 < /dev/null; \
+		if grep -q '^PASS: ' $(FIR_MUTANTS_DIR)/$$name.log; then \
+			echo "fir-mutants: FAIL $$name passed the unit bench"; failures=$$((failures + 1)); \
+		else \
+			echo "fir-mutants: caught $$name: $$(grep -m 1 '^FAIL' $(FIR_MUTANTS_DIR)/$$name.log | cut -c 1-90)"; \
+		fi; \
+	done < $(FIR_MUTANTS_CASES); \
+	test $$count -gt 0 || { echo "fir-mutants: no cases in $(FIR_MUTANTS_CASES)"; exit 1; }; \
+	echo "fir-mutants: $$((count - failures)) of $$count caught"; test $$failures = 0
