@@ -241,9 +241,20 @@ the text around it.
        the words that the FIFO holds in that cycle, its head register
        included. A word taken in that cycle still counts, and the word held
        at ``out_data`` does not.
-     - Bench run ``test=loss`` holds the words kept through a stall to 256
-       to 258, which does not pin the cycle. The rule was read from the RTL
-       (``channel_fifo``), and no run checks it to the cycle.
+     - Unit bench ``make unit-room`` (``tests/unit/room_rule_tb.sv``, release
+       2.0) runs the requantizer, the four channel FIFOs and the framer with
+       ``out_ready`` held low, counts each FIFO's words from its write and pop
+       ports, predicts each slot's fate in its arrival cycle and checks every
+       word written. Its 28 cases sit at 254 to 256 words with and without a
+       marker pending, with a word taken in the arrival cycle or the one
+       before, with full channels disabled, and with one of two or four
+       enabled channels short of room. ``make unit-room-selftest`` runs it on
+       four broken copies of the RTL (room judged a cycle late, the word
+       taken in the cycle ignored, a marker needing one word, disabled
+       channels taking part) and passes only if each fails. Arrival is taken
+       at the requantizer's ``iq_valid``, and the count's saturation and a
+       reset in a gap are left to bench runs ``test=saturation`` and
+       ``test=markers``.
    * - E8
      - The cycle at which an enable takes effect was not given, and the
        marker now depends on it.
