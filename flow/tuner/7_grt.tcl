@@ -30,7 +30,9 @@ estimate_parasitics -global_routing
 report_scenes $scenes $build/7_grt.routed_timing.rpt grt
 
 # Repair on the routed wires
-repair_design -case_ports
+# Sign-off extracts more capacitance at the slow corner than the flow's rules, so slew and load
+# keep a margin. Without it one SRAM data input ended 5% over its slew limit at sign-off.
+repair_design -case_ports -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

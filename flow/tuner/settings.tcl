@@ -87,6 +87,7 @@ set sram_clock_ahead 0.05
 set hold_margin 0.1
 
 # 7 global route
+set repair_margin 20
 # Metal2 and Metal3 carry most pin access, so they keep more room in reserve than the upper
 # layers, where long wires run.
 set layer_adjustments {Metal1 0.5 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
