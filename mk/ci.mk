@@ -32,7 +32,7 @@ ci-flows:
 
 # Own checks that need no layout
 ci-checks: model-test cases-check check-floorplan-selftest check-ntaps latency supply-sources-selftest ir-stack-selftest \
-	lef-pins-selftest
+	lef-pins-selftest pin-table-place-check
 
 ci-units: unit-front unit-fir unit-fir-mutants unit-config unit-power unit-top
 

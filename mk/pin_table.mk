@@ -146,3 +146,29 @@ lef-pins-selftest:
 	test $$count -gt 0 || { echo "selftest: no cases in $(LEF_PINS_CASES)/cases.txt"; exit 1; }; \
 	echo "selftest: $$((count - failures)) of $$count LEF pin cases as expected"; \
 	test $$failures = 0
+
+# Pin placement of both levels from the tables of 1.1
+# Release 2.0 keeps 1.1's pins, so the floorplans place every signal pin where the tables put it.
+# The Tcl files are generated and committed, and the check compares them with a fresh run.
+PIN_TABLE_PLACE := flow/tuner/pins.tcl:ddc_tuner flow/top/pins.tcl:ddc_top
+
+HELP_TARGETS += pin-table-place pin-table-place-check
+.PHONY: pin-table-place pin-table-place-check
+
+pin-table-place:
+	@for pair in $(PIN_TABLE_PLACE); do \
+		out=$${pair%%:*}; macro=$${pair#*:}; \
+		$(PIN_TABLE_PYTHON) $(PIN_TABLE_SCRIPT) place $(PIN_TABLE_CASES)/$$macro.pins.tsv --out $$out \
+			--command "make pin-table-place" || exit 1; \
+	done
+
+pin-table-place-check:
+	@mkdir -p $(PIN_TABLE_BUILD)/place
+	@status=0; for pair in $(PIN_TABLE_PLACE); do \
+		out=$${pair%%:*}; macro=$${pair#*:}; \
+		$(PIN_TABLE_PYTHON) $(PIN_TABLE_SCRIPT) place $(PIN_TABLE_CASES)/$$macro.pins.tsv \
+			--out $(PIN_TABLE_BUILD)/place/$$macro.tcl --command "make pin-table-place" > /dev/null || status=1; \
+		cmp -s $(PIN_TABLE_BUILD)/place/$$macro.tcl $$out \
+			|| { echo "pin_table: $$out differs from a fresh make pin-table-place"; status=1; }; \
+	done; \
+	test $$status = 0 && echo "pin_table: both floorplans' pin files match the tables of 1.1"; exit $$status

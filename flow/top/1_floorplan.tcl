@@ -161,13 +161,19 @@ foreach row [$block getRows] {
 }
 stage_log "rows [llength [$block getRows]], area [format %.0f $row_area] um2"
 
-# Place the pins
-set keep_y0 [lindex $keepout 1]
-set keep_y1 [lindex $keepout 3]
-set_io_pin_constraint -pin_names [expand_ports $west_upper_pins] -region left:[expr {$keep_y1 + 2}]-[expr {$spine_y1 - 2}]
-set_io_pin_constraint -pin_names [expand_ports $west_lower_pins] -region left:[expr {$spine_y0 + 2}]-[expr {$keep_y0 - 2}]
-set_io_pin_constraint -pin_names [expand_ports $east_pins] -region right:[expr {$spine_y0 + 2}]-[expr {$spine_y1 - 2}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# Place the pins where release 1.1 had them
+# The chip's floorplan holds 1.1's pins, so they come from its pin table, not from the placer.
+source flow/top/pins.tcl
+set unplaced {}
+foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    if {![llength [$term getBPins]]} {
+        lappend unplaced [$term getName]
+    }
+}
+if {[llength $unplaced]} {
+    error "ports without a pin: $unplaced"
+}
 
 # Report
 set cell_area 0.0

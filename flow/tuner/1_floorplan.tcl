@@ -87,12 +87,12 @@ $sram setPlacementStatus FIRM
 # The kit has no well tap cells, so this is all that the tap step does here.
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
-# Put all ports in one cluster at the east end of the south edge
+# Put every port where release 1.1 had it, in one cluster at the east end of the south edge
+# The chip's floorplan holds 1.1's pins, so they come from its pin table, not from the placer.
 set cluster_end [expr {$die_width - $pin_corner_gap}]
 set cluster_start [expr {$cluster_end - $pin_cluster_width}]
 set ports [lmap term [$block getBTerms] { $term getName }]
-set_io_pin_constraint -pin_names $ports -region bottom:$cluster_start-$cluster_end
-place_pins -hor_layers $pin_horizontal_layers -ver_layers $pin_vertical_layers
+source flow/tuner/pins.tcl
 
 # Check the pins
 set stray {}
