@@ -45,10 +45,11 @@ check-ntaps:
 	SIM=$(SIM) CLOCK_GATE_SRC=$(UNIT_BACK_GATE) CELL_MODEL=$(UNIT_BACK_CELL) OUT=$(UNIT_BACK_DIR)/ntaps tests/check_ntaps.sh
 
 # Tap cache mutants
-# Four mutants of the tap cache survived sign-off's draw, since the bench at the top never writes
-# into the selected set and a cache that never holds a set changes no output. Each runs here on a
-# copy of the RTL under the unit bench, which checks the SRAM schedule and rewrites the selected
-# set, and must fail it.
+# Four mutants of the tap cache and one of the tap SRAM's address survived sign-off's draw, since
+# the bench at the top never writes into the selected set, a cache that never holds a set changes
+# no output, and its tap sets never share an SRAM address under the stuck bit. Each runs here on a
+# copy of the RTL under the unit bench, which checks the SRAM schedule, rewrites the selected set
+# and loads sets 0, 1, 2 and 31, and must fail it.
 FIR_MUTANTS_DIR := $(UNIT_BACK_DIR)/fir_mutants
 FIR_MUTANTS_CASES := tests/cases/fir_mutants.txt
 
@@ -58,16 +59,20 @@ HELP_TARGETS += unit-fir-mutants
 unit-fir-mutants:
 	@rm -rf $(FIR_MUTANTS_DIR) && mkdir -p $(FIR_MUTANTS_DIR)
 	@count=0; failures=0; \
-	while IFS='|' read -r name line edit; do \
+	while IFS='|' read -r name line edit file; do \
 		case "$$name" in \#*|"") continue ;; esac; \
-		name=$$(echo $$name); line=$$(echo $$line); edit=$$(echo "$$edit" | sed 's/^ *//'); \
+		name=$$(echo $$name); line=$$(echo $$line); edit=$$(echo "$$edit" | sed 's/^ *//; s/ *$$//'); \
+		file=$$(echo $$file); file=$${file:-rtl/tuner/channel_fir.sv}; \
 		count=$$((count + 1)); \
 		copy=$(FIR_MUTANTS_DIR)/$$name.sv; \
-		sed "$${line}$${edit}" rtl/tuner/channel_fir.sv > $$copy; \
-		if cmp -s $$copy rtl/tuner/channel_fir.sv; then \
-			echo "fir-mutants: FAIL $$name changed nothing at line $$line"; failures=$$((failures + 1)); continue; fi; \
-		$(SIM) -DFUNCTIONAL $(filter-out rtl/tuner/channel_fir.sv tests/unit/channel_fir_tb.sv,$(UNIT_FIR_FILES)) \
-			$$copy tests/unit/channel_fir_tb.sv --top channel_fir_tb -G NTAPS=24 --seed $(UNIT_BACK_SEED) \
+		if ! sed "$${line}$${edit}" $$file > $$copy; then \
+			echo "fir-mutants: FAIL $$name: the edit does not apply"; failures=$$((failures + 1)); continue; fi; \
+		if cmp -s $$copy $$file; then \
+			echo "fir-mutants: FAIL $$name changed nothing at line $$line of $$file"; failures=$$((failures + 1)); continue; fi; \
+		files=$$(echo "$(UNIT_FIR_FILES)" | sed "s|$$file|$$copy|"); \
+		case "$$files" in *$$copy*) ;; *) echo "fir-mutants: FAIL $$name: $$file is not a file of the bench"; \
+			failures=$$((failures + 1)); continue ;; esac; \
+		$(SIM) -DFUNCTIONAL $$files --top channel_fir_tb -G NTAPS=24 --seed $(UNIT_BACK_SEED) \
 			+seed=$(UNIT_BACK_SEED) > $(FIR_MUTANTS_DIR)/$$name.log 2>&1 < /dev/null; \
 		if grep -q '^PASS: ' $(FIR_MUTANTS_DIR)/$$name.log; then \
 			echo "fir-mutants: FAIL $$name passed the unit bench"; failures=$$((failures + 1)); \
