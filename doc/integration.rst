@@ -7,10 +7,18 @@ reset, one supply pair fed at the block's edges and a keep-out on its west edge
 that holds the chip's process monitor. The LEF in the hand-off is the reference
 for every coordinate, and the Liberty models for every timing figure. The
 figures below name the run that made them, and the run records are in
-``runs/``. Release 1.1 is run ``release_3``, and release 1.0 was run
-``release_2``. Release 1.1 changes the loss marker (see "Output stream and loss
-markers") and adds eight flip-flops to every scan chain. Its outline, pins,
-supply pins and keep-out are those of 1.0.
+``runs/``. Release 2.0 is run ``power_2``, release 1.1 run ``release_3`` and
+release 1.0 run ``release_2``.
+
+Release 2.0 changes nothing at the block's pins: its outline, pins, supply
+pins, keep-out and the tuners' places are those of 1.1, and ``make handoff``
+checks them against tables of 1.1 (``reports/pin_table.txt``). The function is
+1.1's, with the same loss marker. What changes for you is power and the views:
+the block draws 92.90 mW on the workload at the typical corner, against
+112.86 mW in 1.1 (see "Supplies"), its clock insertion delay is up to 0.4 ns
+longer (see "Clock and reset"), and every Liberty, netlist, SPEF and constraint
+file of the hand-off is new. Each scan chain is 2,019 or 2,020 flip-flops long
+(see "Scan").
 
 Clock and reset
 ---------------
@@ -20,15 +28,16 @@ Clock and reset
 Balance your clock tree to the block's ``clk`` pin with the insertion delay of
 the block's Liberty model, which runs from the pin to the block's registers
 (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``ddc_top_MODE_CORNER.lib``,
-at a sharp edge, run ``release_3``; release 1.0 was up to 0.029 ns earlier):
+at a sharp edge, run ``power_2``). The tuners' trees are built from smaller cells
+in 2.0, so the block's latest register is 0.15 to 0.4 ns later than in 1.1:
 
-==========================  ==========================  ==========================
-Corner                      Earliest register (ns)      Latest register (ns)
-==========================  ==========================  ==========================
-slow, 1.08 V, 125 C         1.920                       2.475
-typical, 1.20 V, 25 C       1.218                       1.573
-fast, 1.32 V, -40 C         0.806                       1.057
-==========================  ==========================  ==========================
+==========================  ==================  ==================  ==================
+Corner                      Earliest (ns)       Latest (ns)         Latest in 1.1 (ns)
+==========================  ==================  ==================  ==================
+slow, 1.08 V, 125 C         2.312               2.880               2.475
+typical, 1.20 V, 25 C       1.465               1.825               1.573
+fast, 1.32 V, -40 C         0.975               1.205               1.057
+==========================  ==================  ==================  ==================
 
 The port budgets count from the mean clock arrival at the block's registers.
 Your launch and capture registers must leave the block this much of the period
@@ -51,7 +60,7 @@ An input figure is the latest arrival after the clock edge (the minimum is 0),
 and an output figure is the time that your capture takes after the block's
 pin. The constraints in the hand-off's ``sdc/`` hold these budgets resolved to
 plain SDC, and load in a timer with only the kit, the netlists and the
-parasitics (``reports/sdc_load.txt``, run ``release_3``).
+parasitics (``reports/sdc_load.txt``, run ``power_2``).
 
 ``rst_n`` can be asserted at any time and is released through a synchronizer,
 so keep ``clk`` running while it is low, and keep it low for at least 2 clock
@@ -78,10 +87,24 @@ south, north   TopMetal1   VDD 2,     the ends of the strap pair in the channel
 The block's sign-off feeds the grid at those points alone. The specification's
 static IR-drop limit is 3% per rail, shared between the levels: the tuner keeps
 2.0% and the top 1.0%, both counted from these pins. Measured at the typical
-corner with 113 mW, the top of release 1.1 drops 0.247% on VDD and 0.215% on
-VSS, and the sum with a tuner's own drop is at most 0.310% (run ``release_3``;
-the supply entry is derived in record ``top_ir_1``). The drop of your ring and grid up to the block's edge comes on
-top of these figures, so keep it within what is left of the 3%.
+corner with 92.90 mW, the top of release 2.0 drops 0.208% on VDD, and the
+sum with a tuner's own drop is at most 0.322% (run ``power_2``; the supply entry
+is derived in record ``top_ir_1``).
+
+Power on the workload case at the typical corner in ``func`` (sign-off's
+``power_mw``, with the SDCs' loads and drivers and each tuner at its own run's
+figure):
+
+==================  ==============  ==============
+Level               Release 1.1     Release 2.0
+==================  ==============  ==============
+each tuner          25.99 mW        21.35 mW
+top's own cells     8.90 mW         7.51 mW
+block               112.86 mW       92.90 mW
+==================  ==============  ==============
+
+The drop of your ring and grid up to the block's edge comes on top of the IR
+figures, so keep it within what is left of the 3%.
 
 Signals inside the block use layers up to TopMetal1. The LEF obstructs every
 layer, TopMetal2 included, over the whole outline.
@@ -161,13 +184,13 @@ first word written to each enabled channel after a gap is a loss marker. Its I
 half is -32768 (``16'h8000``), a value that no sample has, and its Q half is
 the number of that channel's slots that were dropped, unsigned, from 1 to 65535:
 
-==========  ===============  ==================================================
-Bits        Value            Meaning
-==========  ===============  ==================================================
-``[31:16]`` ``16'h8000``     marks the word; test these bits alone
-``[15:0]``  1 to 65535       slots dropped since the channel's last sample;
-                             65535 means 65535 or more
-==========  ===============  ==================================================
+===========  ===============  ==================================================
+Bits         Value            Meaning
+===========  ===============  ==================================================
+``[31:16]``  ``16'h8000``     marks the word; test these bits alone
+``[15:0]``   1 to 65535       slots dropped since the channel's last sample;
+                              65535 means 65535 or more
+===========  ===============  ==================================================
 
 Add the count to your sample count at each marker, and every channel that
 stayed enabled through the gap keeps its place on one timestamp. A channel
@@ -197,16 +220,16 @@ The block has eight chains, from ``scan_in[k]`` to ``scan_out[k]``, and every
 flip-flop is on one of them. Chain k passes a segment of the top's flip-flops,
 then a lockup latch (``scan_lockup_k``, open while ``clk`` is low), then chain
 k mod 2 of tuner k / 2, and leaves that tuner's ``scan_out`` for the block's
-pin. Release 1.1 adds the 64 count registers of the marker to the top's
-segments, eight in each, so every chain is eight flip-flops longer than in 1.0
-(run ``release_3``, shift simulation of every chain):
+pin. The 64 count registers of the loss marker are placed and stitched like
+every other flip-flop since release 2.0, and the tuner's chains grew with its
+new registers (run ``power_2``, shift simulation of every chain):
 
 =========  ===================  ===============  =============  ==============
 Chain      Through              Top flip-flops   Tuner chain    Length
 =========  ===================  ===============  =============  ==============
-0, 2, 4,   ``u_tuner0..3``,     208              1,696          1,904
+0, 2, 4,   ``u_tuner0..3``,     208              1,811          2,019
 6          chain 0
-1, 3, 5,   ``u_tuner0..3``,     209              1,697          1,906
+1, 3, 5,   ``u_tuner0..3``,     209              1,811          2,020
 7          chain 1
 =========  ===================  ===============  =============  ==============
 
@@ -221,12 +244,9 @@ Hand-off views
 ``make handoff RUN=NAME`` collects the views of the routed and signed-off
 levels in ``build/handoff/``, with ``MANIFEST.rst``, which names every file,
 its size and checksum, the release, the run and the commit. It collects
-release 1.1, the changed top with the tuner of 1.0, and
-``HANDOFF_RELEASE=1.0`` collects the 1.0 top. Release 1.1 is run
-``release_3`` and release 1.0 was run ``release_2``, whose records give the
-manifests. The 1.1 hand-off also holds ``reports/lef_pins.txt``, which shows
-the top's LEF size and all 117 pins, with every port shape, equal to
-1.0's.
+release 2.0, and ``reports/pin_table.txt`` in it shows both abstracts' sizes
+and every pin shape, and the tuners' places, equal to 1.1's. Releases 1.1 and
+1.0 are rebuilt from their commits with ``make rebuild-release``.
 
 =================  ====================================================================
 Folder             Content
@@ -252,9 +272,9 @@ Folder             Content
 
 For a flat timing run of the chip, read the top's netlist with the tuner's
 netlist in all four instances, and each level's SPEF, the tuner's once for each
-instance path. Flat timing of both levels in ``func`` gives +0.573 ns
-of setup and +0.069 ns of hold slack, and every tuner port lies inside its
-budgets, which release 1.1 left as they were (run ``release_3``).
+instance path. Flat timing of both levels in ``func`` gives +0.380 ns
+of setup and +0.040 ns of hold slack, and every tuner port lies inside its
+budgets, which release 2.0 left as they were (run ``power_2``).
 
 What sign-off did not check
 ---------------------------
@@ -264,9 +284,10 @@ What sign-off did not check
 * Metal fill and density are not checked, and the GDS holds no fill.
 * Power leaves out glitches, because the activity comes from a simulation
   without cell delays.
-* The equivalence of RTL and netlist is a full proof only in part: 232 of the
-  tuner's 10,396 compare points and 45 of the top's 6,380 (the requantizer's
-  multiplier) rest on 20,000 random cycles.
+* The equivalence of RTL and netlist is a full proof only in part: 325 of the
+  tuner's 11,083 compare points (the FIR's multiply and accumulate among them)
+  rest on 20,000 random cycles in run ``power_2``, and part of the top's (the
+  requantizer's multiplier) did in 1.1.
 * Static IR drop only: no dynamic drop and no current density.
 * Each tuner's drop at the top counts at one point of the instance.
 
