@@ -156,7 +156,9 @@ HANDOFF_BUILD := gds-top gds-top-flat views-tuner views-top
 HANDOFF_SIGNOFF_REPORTS := build/signoff/ddc_tuner/report.json $(HANDOFF_TOP_SIGNOFF)/report.json
 HANDOFF_SIGNED := $(HANDOFF_GDS_ddc_top) $(HANDOFF_TOP_BUILD)/final.def $(HANDOFF_GDS_ddc_tuner) \
 	$(HANDOFF_TUNER_VIEWS)/ddc_tuner.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TUNER_VIEWS)/ddc_tuner_$(corner).lib)
-HANDOFF_FILES += $(PIN_TABLE_REPORT):reports/pin_table.txt
+# The pin table check's make fragment comes after this one, so its report is named here
+HANDOFF_PIN_TABLE_REPORT := build/pin_table/pin_table.txt
+HANDOFF_FILES += $(HANDOFF_PIN_TABLE_REPORT):reports/pin_table.txt
 
 # Compare the files with the inputs that sign-off recorded, tie the database to its DEF, and
 # check that the flat layout is not older than the GDS
@@ -198,7 +200,7 @@ handoff-collect:
 	@echo "handoff: collecting release $(HANDOFF_RELEASE), run $(RUN), into $(HANDOFF)"
 	@status=0; \
 	$(MAKE) --no-print-directory pin-table-check PIN_TABLE_TOP_LEF=$(HANDOFF_TOP_VIEWS)/ddc_top.lef \
-		PIN_TABLE_TUNER_LEF=$(HANDOFF_TUNER_VIEWS)/ddc_tuner.lef || status=1; \
+		PIN_TABLE_TUNER_LEF=$(HANDOFF_TUNER_VIEWS)/ddc_tuner.lef PIN_TABLE_REPORT=$(HANDOFF_PIN_TABLE_REPORT) || status=1; \
 	for pair in $(HANDOFF_FILES); do \
 		source=$${pair%%:*}; target=$(HANDOFF)/$${pair#*:}; \
 		if [ -s $$source ]; then cp $$source $$target; else echo "handoff: $$source is missing or empty"; status=1; fi; \
