@@ -7,7 +7,7 @@ reset, one supply pair fed at the block's edges and a keep-out on its west edge
 that holds the chip's process monitor. The LEF in the hand-off is the reference
 for every coordinate, and the Liberty models for every timing figure. The
 figures below name the run that made them, and the run records are in
-``runs/``. Release 2.0 is run ``power_2``, release 1.1 run ``release_3`` and
+``runs/``. Release 2.0 is run ``release_4``, release 1.1 run ``release_3`` and
 release 1.0 run ``release_2``.
 
 Release 2.0 changes nothing at the block's pins: its outline, pins, supply
@@ -28,7 +28,7 @@ Clock and reset
 Balance your clock tree to the block's ``clk`` pin with the insertion delay of
 the block's Liberty model, which runs from the pin to the block's registers
 (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``ddc_top_MODE_CORNER.lib``,
-at a sharp edge, run ``power_2``). The tuners' trees are built from smaller cells
+at a sharp edge, run ``release_4``). The tuners' trees are built from smaller cells
 in 2.0, so the block's latest register is 0.15 to 0.4 ns later than in 1.1:
 
 ==========================  ==================  ==================  ==================
@@ -60,7 +60,10 @@ An input figure is the latest arrival after the clock edge (the minimum is 0),
 and an output figure is the time that your capture takes after the block's
 pin. The constraints in the hand-off's ``sdc/`` hold these budgets resolved to
 plain SDC, and load in a timer with only the kit, the netlists and the
-parasitics (``reports/sdc_load.txt``, run ``power_2``).
+parasitics (``reports/sdc_load.txt``, run ``release_4``). That check reads the
+kit's own revision of the cell libraries, and in ``func`` it gives the top
+-0.092 ns of setup slack where sign-off, with the platform's libraries, gives
++0.380 ns; in 1.1 the same check read 0.39 ns less than sign-off as well.
 
 ``rst_n`` can be asserted at any time and is released through a synchronizer,
 so keep ``clk`` running while it is low, and keep it low for at least 2 clock
@@ -88,7 +91,7 @@ The block's sign-off feeds the grid at those points alone. The specification's
 static IR-drop limit is 3% per rail, shared between the levels: the tuner keeps
 2.0% and the top 1.0%, both counted from these pins. Measured at the typical
 corner with 92.90 mW, the top of release 2.0 drops 0.208% on VDD, and the
-sum with a tuner's own drop is at most 0.322% (run ``power_2``; the supply entry
+sum with a tuner's own drop is at most 0.322% (run ``release_4``; the supply entry
 is derived in record ``top_ir_1``).
 
 Power on the workload case at the typical corner in ``func`` (sign-off's
@@ -222,7 +225,7 @@ then a lockup latch (``scan_lockup_k``, open while ``clk`` is low), then chain
 k mod 2 of tuner k / 2, and leaves that tuner's ``scan_out`` for the block's
 pin. The 64 count registers of the loss marker are placed and stitched like
 every other flip-flop since release 2.0, and the tuner's chains grew with its
-new registers (run ``power_2``, shift simulation of every chain):
+new registers (run ``release_4``, shift simulation of every chain):
 
 =========  ===================  ===============  =============  ==============
 Chain      Through              Top flip-flops   Tuner chain    Length
@@ -274,7 +277,7 @@ For a flat timing run of the chip, read the top's netlist with the tuner's
 netlist in all four instances, and each level's SPEF, the tuner's once for each
 instance path. Flat timing of both levels in ``func`` gives +0.380 ns
 of setup and +0.040 ns of hold slack, and every tuner port lies inside its
-budgets, which release 2.0 left as they were (run ``power_2``).
+budgets, which release 2.0 left as they were (run ``release_4``).
 
 What sign-off did not check
 ---------------------------
@@ -286,7 +289,7 @@ What sign-off did not check
   without cell delays.
 * The equivalence of RTL and netlist is a full proof only in part: 325 of the
   tuner's 11,083 compare points (the FIR's multiply and accumulate among them)
-  rest on 20,000 random cycles in run ``power_2``, and part of the top's (the
+  rest on 20,000 random cycles in run ``release_4``, and part of the top's (the
   requantizer's multiplier) did in 1.1.
 * Static IR drop only: no dynamic drop and no current density.
 * Each tuner's drop at the top counts at one point of the instance.
