@@ -734,3 +734,131 @@ ddc_top     at most 95.9 mW     112.86 mW     about 92.5 mW (4 x 21.2 + 7.5), 18
 
 Both goals stand as ``[[goal]]`` entries in ``signoff/ddc_tuner.toml`` and
 ``signoff/ddc_top.toml``.
+
+Release 2.1: area
+-----------------
+
+Release 2.1 returns the tuner's starting utilization to the specification's 52%
+(the floorplan check allows 51 to 53%) in release 2.0's outline, with 2.0's
+function, footprint and power goals held. Starting utilization is the cell area
+of the synthesized netlist, each flop counted as its scan twin, plus the scan
+step's tie cells, over the core's free area of 764,779 um2.
+
+Where the area went
+~~~~~~~~~~~~~~~~~~~
+
+Run ``area_1`` measures the netlist that enters the floorplan with
+``scripts/area_breakdown.py``, for 1.1 and 2.0. A combinational cell counts
+with the registers that its outputs reach. 2.0 added 50,168 um2 (394,567 to
+444,735 um2), all but 31 um2 of it in ``u_fir``:
+
+==========================  ===========  ===========  ===========
+``u_fir`` function          1.1 (um2)    2.0 (um2)    Change
+==========================  ===========  ===========  ===========
+Window                      54,898       57,597       +2,699
+Read selects                7,827        35,356       +27,529
+Tap cache and tap register  2,045        21,543       +19,498
+Pre-adders                  6,663        6,653        -10
+Multipliers                 52,024       52,289       +264
+Accumulators, rounding      13,673       13,742       +69
+Control and SRAM port       5,145        5,262        +117
+==========================  ===========  ===========  ===========
+
+The ring reads each of its eight 18-bit ports through a 24-way select by
+pointer, because the entry of a given tap moves by five every output. The tap
+cache holds 192 flops, loads each through a choice between read and write
+data, compares every write's address with each of its six words and feeds a
+second select in front of the tap register.
+
+Changes
+~~~~~~~
+
+Each change keeps the outputs of 1.1 to the cycle. Area figures are estimates
+from the breakdown, and power is the post-CTS estimate of ``make
+power-est-tuner`` against 2.0's sign-off figure of 21.35 mW.
+
+=====================================  ===========  ===========  ===========
+Change                                 Area (um2)   Power (mW)   Utilization
+=====================================  ===========  ===========  ===========
+2.0 as released (run ``area_1``)                                58.6%
+Polyphase sample banks                 -29,800      +0.3         54.7%
+Cache words as the tap register        -7,400       -0.1         53.7%
+Synthesis at high effort               -4,200       0            53.1%
+=====================================  ===========  ===========  ===========
+
+**Polyphase sample banks.** The window becomes five banks, one for each phase
+of the decimation by 5. Bank ``b`` takes the samples that arrive ``b + 1``
+samples after an output boundary (bank 4 takes the boundary's own sample), and
+shifts only when such a sample arrives, under its own clock gate. A bank
+therefore loads once every output period, 864 flops in 10 cycles against 36
+for the ring and 4,320 for 1.1's shift register. Sample ``v[m - d]`` of the
+output whose newest sample is ``v[m]`` lies in bank ``4 - (d mod 5)`` at index
+``d div 5``, one further once its bank has shifted after the boundary.
+
+Within a period the banks shift at fixed cycles, so every read has a fixed
+bank and index in each slot, and each of the eight ports selects among six
+registers through a one-hot AND-OR by ``pick_q``, as in 1.1. The four samples
+that arrive before the last read push each bank's oldest sample out, so that
+sample must be read first. The FIR therefore reads the set's words in the
+order 2, 0, 1, 3, 4, 5 (for other values of ``NTAPS`` the order is found at
+elaboration by earliest deadline) and the banks need 24 entries, 5, 5, 5, 5
+and 4 deep for banks 4 to 0. In natural order bank 0 would need a fifth
+entry. The accumulation order does not change the exact sum.
+
+With the boundary in cycle ``B`` and the reads in cycles ``B + 2`` to ``B + 7``,
+samples ``m + 1`` to ``m + 3`` are written at the ends of cycles ``B + 2``,
+``B + 4`` and ``B + 6`` and shift banks 0, 1 and 2. The reads, as (bank, index):
+
+====  ======  ==========  ==========  ==========  ==========
+Slot  Word    Near even   Near odd    Far even    Far odd
+====  ======  ==========  ==========  ==========  ==========
+0     2       d=4 (0,0)   d=5 (4,1)   d=19 (0,3)  d=18 (1,3)
+1     0       d=0 (4,0)   d=1 (3,0)   d=23 (1,4)  d=22 (2,4)
+2     1       d=2 (2,0)   d=3 (1,0)   d=21 (3,4)  d=20 (4,4)
+3     3       d=6 (3,1)   d=7 (2,1)   d=17 (2,3)  d=16 (3,3)
+4     4       d=8 (1,2)   d=9 (0,2)   d=15 (4,3)  d=14 (0,3)
+5     5       d=10 (4,2)  d=11 (3,2)  d=13 (1,3)  d=12 (2,3)
+====  ======  ==========  ==========  ==========  ==========
+
+The bank of an arriving sample comes from a count of the samples since the
+last ``v_last``. ``v_last`` is every fifth ``v_valid`` from reset, so the
+samples before the first boundary also land in their banks, and every register
+starts from zero as the shift register did.
+
+Power: the banks load 86 flops a cycle on average against 18 for the ring,
+about +0.3 mW at 4.4 uW a flop, and the 24 entry gates and the pointer selects
+that toggled on every read go.
+
+**Cache words as the tap register.** In a period that misses, the SRAM's read
+data loads cache word ``j`` directly, and the multipliers take their tap word
+from the cache through a six-way one-hot select, so ``tap_q`` and its choice
+go. A tap write into the cached set clears the cache instead of loading it,
+and the next period reads the SRAM again, so the 192 two-way choices and the
+six address compares go too. The outputs are those of 1.1, because a write
+lands after every read of its period and the next period reads the new word
+from the SRAM. The select adds about 0.4 ns to the multiplier path, which had
+0.93 ns at placement. In a period that hits, no tap register clocks.
+
+**Synthesis at high effort.** Built at medium effort, the 2.0 source gave
+444,735 um2, and at high effort 440,505 um2 (-1.0%), with the estimate's slack
+at 0.01 ns against 0.21 ns.
+
+Expected result and what limits it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three changes give about 53.1%, with 1.1 at 52.0%. What stays above 1.1 is
+the cache's 192 flops (12,192 um2, 1.6 points), which save the SRAM's 1.79 mW,
+less 1.1's 32-flop tap register and the 0.55 points of synthesis. Without the
+cache the tuner would start at about 51.5% and draw about 23.6 mW, which
+misses the 22.0 mW goal.
+
+Synthesis at the highest effort gave the same area as high effort (527,979
+against 527,971 in the synthesis's own units). If the figure stays above 53%,
+the next steps in order are:
+
+#. a cache of five words that rotates behind a kept tap register, which needs
+   no select (about -4,000 um2) but clocks 160 flops six times a period even
+   when it hits (about +0.45 mW);
+#. no cache, with the power goal then a listed miss at its best figure.
+
+The specification's utilization comes first.

@@ -32,6 +32,7 @@ power_1            top power, IR    +0.541          0          +0.066       0   
 rebuild_5          three PASS       +0.573          0          +0.070       0         0       1.1 from its commit
 power_2            tuner PASS       +0.380          0          +0.040       0         0       196,815 top
 release_4          both PASS        +0.380          0          +0.040       0         0       clean rebuild
+area_1             synthesis        n/a             n/a        n/a          n/a       n/a     444,735 (2.0)
 =================  ===============  ==============  =========  ===========  ========  ======  ====================
 
 Areas are cell areas without fillers, except where marked. Hold at placement
