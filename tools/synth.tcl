@@ -107,7 +107,11 @@ foreach cell [get_cells *] {
 }
 
 # Build
-synthesize -stages $out/stages
+# The tuner is built at high effort, which takes about 1% off its cells' area in the outline
+# that 1.1 fixed. The top keeps medium effort, so its netlist stays that of release 2.0.
+set effort [expr {$level eq "ddc_tuner" ? "high" : "medium"}]
+puts "synth: effort $effort"
+synthesize -effort $effort -stages $out/stages
 report_results > $out/results.txt
 report_estimate -path_count 4 > $out/estimate.txt
 report_cell_usage > $out/cell_usage.txt
