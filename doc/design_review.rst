@@ -277,3 +277,98 @@ the text around it.
      - The row now reads "Channel enabled in a slot that is dropped" and "at
        most as many".
      - Bench run ``test=markers``.
+
+Release 2.1: the FIR's sample banks and tap cache
+-------------------------------------------------
+
+The plan's section "Release 2.1: area" was worked through by a reviewer who had
+no part in it, before its RTL was written. The reviewer ran a cycle-by-cycle
+model of the planned banks, read order, cache and pipeline against the
+formula of section "Channel FIR" and a model of 1.1, which reads the SRAM every
+period, for ``NTAPS`` of 24, 28, 32 and 36 (10 seeds of 2,000 periods each,
+random set changes and tap writes in every free slot). The read table, the
+bank depths and the accumulator width were found right. Each finding below
+came with a failing case, and the section was changed as the fix column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A tap write into the cached set taken in slot 8 reaches the SRAM in
+       the boundary cycle. Clearing the cache with that SRAM cycle came too
+       late for the boundary's hit, which then kept the old word for good:
+       1,003 of 20,020 outputs wrong at ``NTAPS`` = 24, and every write into
+       the selected set at 36.
+     - high
+     - The flag clears in the cycle in which the write is taken, which is
+       never a boundary cycle.
+     - ``make unit-fir`` (the bench rewrites the selected set while it is in
+       use, at 24, 28, 32 and 36 taps) and ``make unit-fir-mutants``.
+   * - F2
+     - The clear rule was not stated. A clear that wins over the boundary
+       gives an extra miss, and a compare of the word index as well gives
+       hits where the SRAM holds newer data.
+     - medium
+     - Three numbered rules: set at every boundary, clear by a taken write
+       into the cached set on the 5 set bits, and never both in one cycle.
+     - ``make unit-fir``, which predicts every period's hit or miss and
+       fails on a read in a hit or a missing read in a miss.
+   * - F3
+     - A select by ``pick_q[s]``, as 2.0's cache select, takes word ``s + 1``
+       in the multiply cycle, which a missing period has not yet loaded. The
+       first output after reset came out (0, 0) for (52787, -51827).
+     - medium
+     - The multiplier selects word ``s`` by ``pick_q[s + 1]``, and the last
+       word by ``mul_last_q``.
+     - ``make unit-fir`` and the locked bench.
+   * - F4
+     - The expected figure, 53.2% from the placed DEF, lay above 53%.
+     - high
+     - The figure is the check's, as the release runs it on the stitched DEF
+       (2.0 at 58.2%, 1.1 at 51.6%). The scan step's tie cells are named with
+       their 0.43 points. Three cache structures were synthesized, and the
+       2.1 source gives 52.8%.
+     - The floorplan check in ``make signoff`` (run ``release_5``).
+   * - F5
+     - "36 for the ring" counted the loads of one sample, not of a period.
+     - low
+     - 180 flop loads a period.
+     - Document change only.
+   * - F6
+     - "Four samples arrive before the last read" held only for 32 and 36
+       taps, and the shift rule left out banks 3 and 4.
+     - low
+     - The rule reads: slot ``s`` sees bank ``b`` below 4 shifted when
+       ``s > 2b``, and bank 4 never.
+     - ``make unit-fir`` at 24, 28, 32 and 36 taps.
+   * - F7
+     - The sentence on what stays above 1.1 did not add up (52.78 against
+       53.1%).
+     - low
+     - The sentence counts the cache's select, hit logic and gates.
+     - Document change only.
+   * - F8
+     - Section "Channel FIR" still said that word ``j`` is read in cycle ``j``.
+     - low
+     - It now names the first ``NTAPS/4`` cycles and the new order.
+     - Document change only.
+   * - F9
+     - Were the first ``v_last`` to come on valid 1 to 4 after reset, the
+       first five outputs would be wrong.
+     - low
+     - ``v_last`` puts its sample into bank 4 and restarts the count, and the
+       section states that ``ddc_tuner`` gives the fifth valid.
+     - The unit bench checks that the count is 4 at every ``v_last``, and the
+       locked bench compares every output from reset.
+   * - F10
+     - The saving of high effort was measured on the 2.0 source, a fifth of
+       it in ``u_fir``.
+     - low
+     - It is measured again on the 2.1 source.
+     - Run ``area_2``.

@@ -113,8 +113,9 @@ Taps are 16-bit, in units of 2^-15. Set ``s`` keeps its taps in SRAM words
 of the set's words are not read.
 
 The tap set register is sampled once at each output boundary, and output k
-uses only that set. The FIR reads word ``j`` of the set in cycle ``j`` of the
-10-cycle output period, so ``10 - NTAPS/4`` cycles stay free for tap writes.
+uses only that set. The FIR reads the set's ``NTAPS/4`` words in the first
+``NTAPS/4`` cycles of the 10-cycle output period, in the order that section
+"Release 2.1: area" gives, so ``10 - NTAPS/4`` cycles stay free for tap writes.
 
 Power estimator
 ~~~~~~~~~~~~~~~
@@ -740,9 +741,13 @@ Release 2.1: area
 
 Release 2.1 returns the tuner's starting utilization to the specification's 52%
 (the floorplan check allows 51 to 53%) in release 2.0's outline, with 2.0's
-function, footprint and power goals held. Starting utilization is the cell area
-of the synthesized netlist, each flop counted as its scan twin, plus the scan
-step's tie cells, over the core's free area of 764,779 um2.
+function, footprint and power goals held. The floorplan check counts the cells
+of the synthesized netlist, each flop as its scan twin, and the cells that the
+scan step leaves after stitching, over the core's free area of 764,779 um2.
+The scan step's 453 tie cells (3,288 um2, 0.43 points) hold the scan inputs
+only until the chains are stitched, so the check leaves them out. By the same
+rule 1.1 starts at 51.6%. The plan's first sizing (section "Floorplan") counted
+them and gave 52.1%.
 
 Where the area went
 ~~~~~~~~~~~~~~~~~~~
@@ -750,16 +755,16 @@ Where the area went
 Run ``area_1`` measures the netlist that enters the floorplan with
 ``scripts/area_breakdown.py``, for 1.1 and 2.0. A combinational cell counts
 with the registers that its outputs reach. 2.0 added 50,168 um2 (394,567 to
-444,735 um2), all but 31 um2 of it in ``u_fir``:
+444,735 um2), all but a few hundred um2 of it in ``u_fir``:
 
 ==========================  ===========  ===========  ===========
 ``u_fir`` function          1.1 (um2)    2.0 (um2)    Change
 ==========================  ===========  ===========  ===========
 Window                      54,898       57,597       +2,699
 Read selects                7,827        35,356       +27,529
-Tap cache and tap register  2,045        21,543       +19,498
+Tap cache and tap register  2,299        21,755       +19,456
 Pre-adders                  6,663        6,653        -10
-Multipliers                 52,024       52,289       +264
+Multipliers                 51,770       52,076       +306
 Accumulators, rounding      13,673       13,742       +69
 Control and SRAM port       5,145        5,262        +117
 ==========================  ===========  ===========  ===========
@@ -780,34 +785,57 @@ power-est-tuner`` against 2.0's sign-off figure of 21.35 mW.
 =====================================  ===========  ===========  ===========
 Change                                 Area (um2)   Power (mW)   Utilization
 =====================================  ===========  ===========  ===========
-2.0 as released (run ``area_1``)                                58.6%
-Polyphase sample banks                 -29,800      +0.3         54.7%
-Cache words as the tap register        -7,400       -0.1         53.7%
-Synthesis at high effort               -4,200       0            53.1%
+2.0 as released (run ``area_1``)                                58.2%
+Polyphase sample banks                 -29,800      +0.3         54.3%
+Cache words as the tap register        -7,400       -0.1         53.3%
+Rounding offset in the accumulator     -1,900       0            53.0%
+Synthesis at high effort               -3,800       0            52.5%
 =====================================  ===========  ===========  ===========
 
+The last two rows were measured by synthesis of the 2.1 source, the first two
+are estimates from the breakdown.
+
 **Polyphase sample banks.** The window becomes five banks, one for each phase
-of the decimation by 5. Bank ``b`` takes the samples that arrive ``b + 1``
-samples after an output boundary (bank 4 takes the boundary's own sample), and
-shifts only when such a sample arrives, under its own clock gate. A bank
-therefore loads once every output period, 864 flops in 10 cycles against 36
-for the ring and 4,320 for 1.1's shift register. Sample ``v[m - d]`` of the
-output whose newest sample is ``v[m]`` lies in bank ``4 - (d mod 5)`` at index
-``d div 5``, one further once its bank has shifted after the boundary.
+of the decimation by 5. Bank 4 takes every sample that comes with ``v_last``,
+and bank ``b`` (0 to 3) the sample that arrives ``b + 1`` samples after it. A
+count of the samples since the last ``v_last`` gives the bank, and restarts at
+``v_last``. Each bank shifts only when its own sample arrives, under its own
+clock gate, so each loads once every output period: 864 flop loads in 10
+cycles, against 180 for the ring and 4,320 for 1.1's shift register. Sample
+``v[m - d]`` of the output whose newest sample is ``v[m]`` lies in bank
+``4 - (d mod 5)`` at index ``d div 5``, one further once its bank has shifted
+after the boundary.
 
-Within a period the banks shift at fixed cycles, so every read has a fixed
-bank and index in each slot, and each of the eight ports selects among six
-registers through a one-hot AND-OR by ``pick_q``, as in 1.1. The four samples
-that arrive before the last read push each bank's oldest sample out, so that
-sample must be read first. The FIR therefore reads the set's words in the
-order 2, 0, 1, 3, 4, 5 (for other values of ``NTAPS`` the order is found at
-elaboration by earliest deadline) and the banks need 24 entries, 5, 5, 5, 5
-and 4 deep for banks 4 to 0. In natural order bank 0 would need a fifth
-entry. The accumulation order does not change the exact sum.
+With the boundary in cycle ``B``, read slot ``s`` takes the window in cycle
+``B + 2 + s``, and sample ``m + n`` is written at the end of cycle ``B + 2n``.
+A read in slot ``s`` therefore sees bank ``b`` (below 4) shifted when ``s >
+2b``, and bank 4 never. Every read has a fixed bank and index in each slot, and
+each of the eight ports selects among ``NTAPS/4`` registers through a one-hot
+AND-OR by ``pick_q``, as in 1.1.
 
-With the boundary in cycle ``B`` and the reads in cycles ``B + 2`` to ``B + 7``,
-samples ``m + 1`` to ``m + 3`` are written at the ends of cycles ``B + 2``,
-``B + 4`` and ``B + 6`` and shift banks 0, 1 and 2. The reads, as (bank, index):
+A bank's shift pushes out its oldest sample, so that sample must be read in a
+slot no later than ``2b``. The FIR therefore reads the set's words in an order
+found at elaboration by earliest deadline, and each bank holds exactly its
+samples. At ``NTAPS`` = 24 the order is 2, 0, 1, 3, 4, 5 and the banks 4 to 0
+hold 5, 5, 5, 5 and 4 samples. In natural order bank 0 would need a fifth
+entry. The other tap counts:
+
+=========  =======================  ========================
+``NTAPS``  Read order               Bank depths, banks 4 to 0
+=========  =======================  ========================
+24         2, 0, 1, 3, 4, 5         5, 5, 5, 5, 4
+28         1, 2, 0, 3, 4, 5, 6      6, 6, 6, 5, 5
+32         1, 2, 0, 3 to 7          7, 7, 6, 6, 6
+36         0 to 8                   8, 7, 7, 7, 7
+=========  =======================  ========================
+
+Every read still comes before the period's first tap write, so the order
+changes no outcome of the interface document. The accumulation order does not
+change the sum either, since the 39-bit accumulator holds the largest sum
+(about 1.55e11 against 2^38) in any order.
+
+At ``NTAPS`` = 24, three samples arrive before the last read. The reads, as
+(bank, index):
 
 ====  ======  ==========  ==========  ==========  ==========
 Slot  Word    Near even   Near odd    Far even    Far odd
@@ -820,45 +848,86 @@ Slot  Word    Near even   Near odd    Far even    Far odd
 5     5       d=10 (4,2)  d=11 (3,2)  d=13 (1,3)  d=12 (2,3)
 ====  ======  ==========  ==========  ==========  ==========
 
-The bank of an arriving sample comes from a count of the samples since the
-last ``v_last``. ``v_last`` is every fifth ``v_valid`` from reset, so the
-samples before the first boundary also land in their banks, and every register
-starts from zero as the shift register did.
+The banks start from zero, as the shift register did. ``ddc_tuner`` gives
+``v_last`` with every fifth ``v_valid`` from reset, because ``pair_phase``
+starts at 0, so the samples before the first boundary also land in their
+banks. Were the first ``v_last`` to come earlier, only the outputs before the
+window first fills would differ. The FIR's unit bench checks that the count is
+4 at every ``v_last``.
 
 Power: the banks load 86 flops a cycle on average against 18 for the ring,
 about +0.3 mW at 4.4 uW a flop, and the 24 entry gates and the pointer selects
 that toggled on every read go.
 
-**Cache words as the tap register.** In a period that misses, the SRAM's read
-data loads cache word ``j`` directly, and the multipliers take their tap word
-from the cache through a six-way one-hot select, so ``tap_q`` and its choice
-go. A tap write into the cached set clears the cache instead of loading it,
-and the next period reads the SRAM again, so the 192 two-way choices and the
-six address compares go too. The outputs are those of 1.1, because a write
-lands after every read of its period and the next period reads the new word
-from the SRAM. The select adds about 0.4 ns to the multiplier path, which had
-0.93 ns at placement. In a period that hits, no tap register clocks.
+**Cache words as the tap register.** Cache word ``s`` holds the word read in
+slot ``s``, which is word ``order[s]`` of the set. In a period that misses, the
+SRAM's read data loads cache word ``s`` at the end of cycle ``B + 2 + s``, with
+no logic in between, as section "Memories" asks and 2.0's choice in front of
+``tap_q`` did not. The multiplier takes word ``s`` in cycle ``B + 3 + s``
+through a one-hot select by ``pick_q[s + 1]``, and by ``mul_last_q`` for the
+last slot, so ``tap_q`` and its choice go. In a period that hits, no tap
+register clocks.
+
+Three cache structures were synthesized on the 2.1 source at high effort,
+before the rounding change below:
+
+===================================================  ===========  ===========  ==========
+Cache                                                Area (um2)   Utilization  Power (mW)
+===================================================  ===========  ===========  ==========
+Six words loaded from ``ram_rdata``, read through a  405,374      53.0%        20.72
+six-way select by slot (chosen)
+Five words turning behind ``tap_q``, with a choice   403,795      52.8%
+in front of ``tap_q``
+Five words turning behind ``tap_q``, which loads     404,477      52.9%        21.58
+only from ``ram_rdata``
+===================================================  ===========  ===========  ==========
+
+Power is ``make power-est-tuner`` after clock tree synthesis. The turning
+chains clock 160 flops in five cycles of every period, hit or miss, which cost
+0.86 mW for 900 um2, and the second also breaks the rule for the SRAM's read
+data. The first keeps still in a hit.
+
+The cache follows three rules:
+
+#. Every output boundary sets the cache's valid flag and takes ``set_sel`` as
+   the cached set. The period hits if the flag was set and the set is the one
+   cached.
+#. A tap write into the cached set clears the flag in the cycle in which the
+   write is taken (``tap_wr_valid`` and ``tap_wr_ready``), comparing the 5 set
+   bits of the address only.
+#. A write is taken in slots ``NTAPS/4 - 1`` to 8 only, never in a boundary
+   cycle, so setting and clearing never meet.
+
+The period after a write into the cached set thus reads the SRAM, which by
+then holds the new word, because the write's SRAM cycle comes at the latest in
+the boundary cycle. The outputs are those of 1.1, which reads the SRAM every
+period, and the 192 two-way choices and six address compares of 2.0 go.
+
+**Rounding offset in the accumulator.** Each sum starts at 2^14 in place of
+zero, so the output stage rounds by dropping 15 bits and the two 39-bit
+rounding adders go. The largest sum stays below 2^38 with the offset, and the
+outputs do not change.
 
 **Synthesis at high effort.** Built at medium effort, the 2.0 source gave
-444,735 um2, and at high effort 440,505 um2 (-1.0%), with the estimate's slack
-at 0.01 ns against 0.21 ns.
+444,735 um2, and at high effort 440,505 um2 (-1.0%). On the 2.1 source high
+effort took 3,759 um2 off (408,236 to 404,477 um2, with the chain cache), and
+the estimate's slack fell from 0.15 to 0.03 ns.
 
 Expected result and what limits it
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The three changes give about 53.1%, with 1.1 at 52.0%. What stays above 1.1 is
-the cache's 192 flops (12,192 um2, 1.6 points), which save the SRAM's 1.79 mW,
-less 1.1's 32-flop tap register and the 0.55 points of synthesis. Without the
-cache the tuner would start at about 51.5% and draw about 23.6 mW, which
-misses the 22.0 mW goal.
+Synthesized, the 2.1 source gives 403,514 um2 of cells and 52.8%, 1.2 points above 1.1's
+51.6% and 0.3 points above the sum of the estimates. What stays above 1.1 is
+the cache: its 192 flops (12,192 um2) take 1.59 points and its select, hit
+logic and gates about 0.3, against 1.1's tap register (0.27 points), the
+rounding adders (0.25) and synthesis (0.49). Without the cache the tuner would
+start at about 51.3% and draw about 22.4 mW by the estimate, which misses the
+22.0 mW goal.
 
 Synthesis at the highest effort gave the same area as high effort (527,979
-against 527,971 in the synthesis's own units). If the figure stays above 53%,
-the next steps in order are:
-
-#. a cache of five words that rotates behind a kept tap register, which needs
-   no select (about -4,000 um2) but clocks 160 flops six times a period even
-   when it hits (about +0.45 mW);
-#. no cache, with the power goal then a listed miss at its best figure.
+against 527,971 in the synthesis's own units). Should a later change take the
+figure above 53%, a chain turning behind ``tap_q`` gives about 1,600 um2 back
+for 0.9 mW, and no cache about 13,000 um2, with the power goal then a listed
+miss at its best figure.
 
 The specification's utilization comes first.

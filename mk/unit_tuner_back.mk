@@ -30,6 +30,7 @@ HELP_TARGETS += unit-fir unit-config unit-power check-ntaps
 unit-fir:
 	$(call unit_back_run,fir-32,$(SIM) -DFUNCTIONAL $(UNIT_FIR_FILES) --top channel_fir_tb -G NTAPS=32 --seed $(UNIT_BACK_SEED) +seed=$(UNIT_BACK_SEED))
 	$(call unit_back_run,fir-24,$(SIM) -DFUNCTIONAL $(UNIT_FIR_FILES) --top channel_fir_tb -G NTAPS=24 --seed $(UNIT_BACK_SEED) +seed=$(UNIT_BACK_SEED))
+	$(call unit_back_run,fir-28,$(SIM) -DFUNCTIONAL $(UNIT_FIR_FILES) --top channel_fir_tb -G NTAPS=28 --seed $(UNIT_BACK_SEED) +seed=$(UNIT_BACK_SEED))
 	$(call unit_back_run,fir-36,$(SIM) -DFUNCTIONAL $(UNIT_FIR_FILES) --top channel_fir_tb -G NTAPS=36 --seed $(UNIT_BACK_SEED) +seed=$(UNIT_BACK_SEED))
 	$(call unit_back_run,fir-verilator,$(UNIT_BACK_VERILATOR) -DFUNCTIONAL --top-module channel_fir_tb --Mdir $(UNIT_BACK_DIR)/fir-verilator -o channel_fir_tb $(UNIT_FIR_FILES) > $(UNIT_BACK_DIR)/fir-verilator.build.log && $(UNIT_BACK_DIR)/fir-verilator/channel_fir_tb +seed=$(UNIT_BACK_SEED))
 

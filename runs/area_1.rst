@@ -19,6 +19,8 @@ reach, in equal shares where they reach several functions (227 um2 of
 ``u_fir`` in 1.1 and 640 um2 in 2.0). Within ``u_fir`` a cell in front of the
 pre-add registers counts as a read select while the sample bits behind it all
 have one bit index, so the lowest bit of each pre-adder is counted as a select.
+A cell in front of the pair registers counts with the tap register while it
+reads tap bits of one index and no pre-add register.
 The script fails on a netlist that it can't read (a truncated netlist gave
 ``no module ddc_tuner`` and exit 1).
 
@@ -64,8 +66,8 @@ Function (um2)               1.1           2.0           Change
 window                       54,898        57,597        +2,699
 read selects                 7,827         35,356        +27,529
 pre-adders                   6,663         6,653         -10
-tap cache, tap register      2,045         21,543        +19,498
-multipliers                  52,024        52,289        +264
+tap cache, tap register      2,299         21,755        +19,456
+multipliers                  51,770        52,076        +306
 accumulators                 9,616         9,717         +101
 round and saturate           4,057         4,025         -32
 SRAM port and control        5,128         5,251         +122
@@ -78,17 +80,18 @@ Where the 50,168 um2 went
   24 entries by a registered pointer, against a one-hot choice of six fixed
   positions in 1.1. Most of the 2.0 selects are ``sg13g2_a22oi_1`` (2,638 in
   ``u_fir`` against 1,110).
-* Tap cache, +19,498 um2. 192 flops (12,192 um2), the choice between read and
+* Tap cache, +19,456 um2. 192 flops (12,192 um2), the choice between read and
   write data in front of each, six address compares, and a six-way select with
   a two-way choice in front of ``tap_q``.
 * Window, +2,699 um2. The 24 entry gates, the write pointer and its decode.
 * Scan flip-flops, +14,533 um2 over the whole tuner. 192 cache flops and 37
   pointer, select and cache control registers.
 
-The floorplan check gives 58.6% for the 2.0 netlist (444,735 um2 of cells and
-3,288 um2 of the scan step's 453 tie cells over 764,779 um2). The 2.0 README
-and run ``release_4`` gave 58.2%, a figure that the check does not give for the
-released netlist and that was carried over from an earlier one.
+The floorplan check, run as the release runs it on the stitched DEF, gives
+58.2% for 2.0 (444,749 um2 over 764,779 um2, with the two scan input buffers
+that stitching leaves) and 51.6% for 1.1. Run on the placed DEF it also counts
+the scan step's 453 tie cells (3,288 um2), which stitching removes, and gives
+58.6%. The first sizing in the plan counted them too and gave 52.1% for 1.0.
 
 Synthesis effort
 ----------------

@@ -7,7 +7,9 @@
 # the cell's area goes in equal shares to the functions of the registers, clock gates, macro pins
 # and ports at the ends of its forward cone. Within u_fir a cell that feeds the pre-add registers
 # is a read select while all the sample bits in its backward cone have one bit index, and part of
-# a pre-adder once it combines bits of two indices.
+# a pre-adder once it combines bits of two indices. Likewise a cell in front of the pair registers
+# is part of the tap select while its backward cone holds tap bits of one index and no pre-add
+# register.
 
 import argparse
 import collections
@@ -25,9 +27,9 @@ CLOCK_GATE = re.compile(r"^sg13g2_slgcp")
 
 # Functions of u_fir's registers, gates and instances, first match wins
 FIR_FUNCTIONS = [
-    ("window", r"^u_fir\.(window_[iq]|write_ptr|base_q|g_entry|g_bank|bank_|u_window_gate|u_bank_gate)"),
+    ("window", r"^u_fir\.(window_[iq]|write_ptr|base_q|phase|g_entry|g_bank|bank_|u_window_gate|u_bank_gate)"),
     ("read selects", r"^u_fir\.(near_|far_|pick_sel)"),
-    ("pre-adders", r"^u_fir\.pre_"),
+    ("pre-adders", r"^u_fir\.(pre_|u_pre_gate)"),
     ("tap cache", r"^u_fir\.(cache_|hit_q|g_cache|tap_q)"),
     ("multipliers", r"^u_fir\.(pair_|u_mul_gate)"),
     ("accumulators", r"^u_fir\.(acc_[iq]|u_acc_gate)"),
@@ -185,14 +187,25 @@ def analyse(netlist, top, library):
     for name in comb:
         forward(name)
 
-    # Backward cone within u_fir: bit indices of the samples that reach each cell
-    sample_bit = re.compile(r"^u_fir\.(window_[iq]|bank_[iq])\S*\[(\d+)\]\$")
+    # Backward cone within u_fir: bit indices of the samples and taps that reach each cell, and
+    # whether a pre-add register does
+    source_tag = re.compile(r"^u_fir\.(window_[iq]|bank_[iq]|cache_word|tap_q|pre_\w+)\S*?\[(\d+)\]\$")
     bits = {}
+
+    def tag_of(source):
+        match = source_tag.match(source)
+        if not match:
+            return None
+        kind = match.group(1)
+        if kind.startswith("pre_"):
+            return ("pre", 0)
+        if kind in ("cache_word", "tap_q"):
+            return ("tap", int(match.group(2)))
+        return ("sample", int(match.group(2)))
 
     def backward(name):
         if name in bits:
             return bits[name]
-        result = set()
         stack = [name]
         order = []
         seen = {name}
@@ -207,13 +220,10 @@ def analyse(netlist, top, library):
                 source = driver.get(net_key(net))
                 if source is None or source in seen:
                     continue
-                if is_comb(source):
-                    if source in bits:
-                        continue
+                if is_comb(source) and source not in bits:
                     seen.add(source)
                     stack.append(source)
-        # Settle in reverse discovery order, which visits drivers before loads often enough;
-        # iterate to a fixed point for the rest
+        # Iterate to a fixed point, since the discovery order need not put drivers first
         changed = True
         while changed:
             changed = False
@@ -230,9 +240,9 @@ def analyse(netlist, top, library):
                     if is_comb(source):
                         own |= bits.get(source, set())
                     else:
-                        match = sample_bit.match(source)
-                        if match:
-                            own.add(int(match.group(2)))
+                        tag = tag_of(source)
+                        if tag:
+                            own.add(tag)
                 if own != bits.get(current):
                     bits[current] = own
                     changed = True
@@ -327,8 +337,14 @@ def main():
                 for group, share in shares.items():
                     function = fir_function(group) or "outside u_fir"
                     functions[function] += share
-                if kind is None and set(functions) == {"pre-adders"} and len(backward(name)) <= 1:
-                    functions = collections.Counter({"read selects": 1.0})
+                if kind is None and set(functions) == {"pre-adders"}:
+                    tags = backward(name)
+                    if len({bit for source, bit in tags if source == "sample"}) <= 1 and ("pre", 0) not in tags:
+                        functions = collections.Counter({"read selects": 1.0})
+                elif kind is None and set(functions) == {"multipliers"}:
+                    tags = backward(name)
+                    if ("pre", 0) not in tags and len({bit for source, bit in tags if source == "tap"}) == 1:
+                        functions = collections.Counter({"tap cache": 1.0})
                 if len(functions) > 1:
                     shared_fir += area
                 for function, share in functions.items():

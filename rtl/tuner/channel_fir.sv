@@ -38,6 +38,93 @@ module channel_fir #(
     channel_fir_ntaps_must_be_multiple_of_4_in_24_to_36 u_ntaps_check ();
   end
 
+  // Read schedule
+  // The window is five banks, one for each phase of the decimation. Bank 4 takes the sample that
+  // comes with v_last and bank b the sample b + 1 after it, and sample v[m - d] of an output lies
+  // in bank 4 - d % 5 at index d / 5. Banks 0 to 3 shift during the reads, so a bank's oldest
+  // sample must be read before its shift, and the words are read in order of that deadline.
+  localparam int PHASES = 5;
+
+  function automatic int bank_depth(input int bank);
+    int depth;
+    depth = 0;
+    for (int distance = 0; distance < NTAPS; distance++) begin
+      if (PHASES - 1 - distance % PHASES == bank) begin
+        depth++;
+      end
+    end
+    return depth;
+  endfunction
+
+  function automatic int bank_offset(input int bank);
+    int offset;
+    offset = 0;
+    for (int lower = 0; lower < bank; lower++) begin
+      offset += bank_depth(lower);
+    end
+    return offset;
+  endfunction
+
+  // Last slot in which a word can be read, NTAPS if none binds
+  function automatic int word_deadline(input int word);
+    int deadline;
+    int oldest;
+    deadline = NTAPS;
+    for (int bank = 0; bank < PHASES - 1; bank++) begin
+      oldest = PHASES - 1 - bank + PHASES * (bank_depth(bank) - 1);
+      if ((NTAPS - 1 - oldest) / 2 == word && 2 * bank < deadline) begin
+        deadline = 2 * bank;
+      end
+    end
+    return deadline;
+  endfunction
+
+  function automatic int slot_word(input int slot);
+    logic [15:0] taken;
+    int best;
+    taken = '0;
+    best = 0;
+    for (int step = 0; step <= slot; step++) begin
+      best = -1;
+      for (int word = 0; word < WORDS; word++) begin
+        if (!taken[word] && (best < 0 || word_deadline(word) < word_deadline(best))) begin
+          best = word;
+        end
+      end
+      taken[best] = 1'b1;
+    end
+    return best;
+  endfunction
+
+  // Sample that a port reads in a slot, as its distance behind the boundary's sample, its bank
+  // and its index. Ports 0 to 3 are near even, near odd, far even and far odd. A read in slot s
+  // finds bank b below 4 shifted once when s > 2b.
+  function automatic int read_distance(input int slot, input int port);
+    int word;
+    word = slot_word(slot);
+    case (port)
+      0: return 2 * word;
+      1: return 2 * word + 1;
+      2: return NTAPS - 1 - 2 * word;
+      default: return NTAPS - 2 - 2 * word;
+    endcase
+  endfunction
+
+  function automatic int read_index(input int slot, input int port);
+    int distance;
+    int bank;
+    distance = read_distance(slot, port);
+    bank = PHASES - 1 - distance % PHASES;
+    if (bank < PHASES - 1 && slot > 2 * bank) begin
+      return distance / PHASES + 1;
+    end
+    return distance / PHASES;
+  endfunction
+
+  function automatic int read_bank(input int slot, input int port);
+    return PHASES - 1 - read_distance(slot, port) % PHASES;
+  endfunction
+
   // Output period sequence
   // slot is the SRAM cycle of the output period that the ram_* registers hold (0 to 9). It restarts
   // at every v_last and rests at IDLE_SLOT until the first one after reset.
@@ -64,14 +151,13 @@ module channel_fir #(
   end
 
   // Take tap writes only in the slots before a free one. None is taken while idle after reset,
-  // because the first v_last can't be foreseen and its read of word 0 must not wait.
+  // because the first v_last can't be foreseen and its first read must not wait.
   // Read the SRAM only in an output period whose set the tap cache does not hold
   logic       hit_q;
   logic       hit_next;
   logic       cache_valid_q;
-  logic [4:0] cache_set_q;
 
-  assign hit_next = boundary ? (cache_valid_q && (set_sel == cache_set_q)) : hit_q;
+  assign hit_next = boundary ? (cache_valid_q && (set_sel == set_q)) : hit_q;
   assign read_next = (slot_next < READ_SLOTS) && !hit_next;
   assign tap_wr_ready = (slot >= READ_SLOTS - 4'd1) && (slot < LAST_SLOT);
   assign write_next = tap_wr_valid & tap_wr_ready;
@@ -91,6 +177,23 @@ module channel_fir #(
     end
   end
 
+  // Word of the set that each slot reads
+  logic [3:0] slot_words [WORDS];
+  logic [3:0] read_word;
+
+  for (genvar read_slot = 0; read_slot < WORDS; read_slot++) begin : g_slot_word
+    assign slot_words[read_slot] = 4'(slot_word(read_slot));
+  end
+
+  always_comb begin
+    read_word = '0;
+    for (int read_slot = 0; read_slot < WORDS; read_slot++) begin
+      if (slot_next == 4'(read_slot)) begin
+        read_word = slot_words[read_slot];
+      end
+    end
+  end
+
   // SRAM requests
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -102,7 +205,7 @@ module channel_fir #(
       ram_men <= read_next | write_next;
       ram_wen <= write_next;
       ram_ren <= read_next;
-      ram_addr <= read_next ? {set_next, 1'b0, slot_next} : tap_wr_addr;
+      ram_addr <= read_next ? {set_next, 1'b0, read_word} : tap_wr_addr;
     end
   end
 
@@ -125,8 +228,8 @@ module channel_fir #(
   end
 
   // Pipeline control
-  // pick_q[j] is high while word j is on ram_rdata. The multiply, accumulate and output stages
-  // follow one cycle apart.
+  // pick_q[s] is high while the word of slot s is on ram_rdata. The multiply, accumulate and
+  // output stages follow one cycle apart.
   logic [WORDS-1:0] pick_q;
   logic             tap_load;
   logic             mul_load_q;
@@ -173,7 +276,7 @@ module channel_fir #(
 
   // Clock gates
   logic window_clk;
-  logic tap_clk;
+  logic pre_clk;
   logic mul_clk;
   logic acc_clk;
   logic out_clk;
@@ -185,11 +288,11 @@ module channel_fir #(
     .gclk(window_clk)
   );
 
-  clock_gate u_tap_gate (
+  clock_gate u_pre_gate (
     .clk(clk),
     .enable(tap_load),
     .test_enable(scan_en),
-    .gclk(tap_clk)
+    .gclk(pre_clk)
   );
 
   clock_gate u_mul_gate (
@@ -213,209 +316,180 @@ module channel_fir #(
     .gclk(out_clk)
   );
 
-  // Sample window
-  // The window is a ring of NTAPS entries, so each new sample loads one entry and the others keep
-  // their clocks stopped. base_q is the entry of the newest sample at the boundary, and each read
-  // takes the entry that lies as many samples behind it as its tap's index.
-  localparam int POINTER_BITS = $clog2(NTAPS);
-  localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(NTAPS - 1);
+  // Sample banks
+  // phase is the bank of the next sample unless it comes with v_last. v_last comes with every
+  // fifth v_valid from reset, so the count is 4 there and the samples before the first boundary
+  // land in their banks too.
+  logic [2:0]         phase;
+  logic [2:0]         sample_bank;
+  logic signed [17:0] window_i [NTAPS];
+  logic signed [17:0] window_q [NTAPS];
+  logic [PHASES-1:0]  bank_clk;
 
-  logic [POINTER_BITS-1:0] write_ptr;
-  logic [POINTER_BITS-1:0] base_q;
-  logic signed [17:0]      window_i [NTAPS];
-  logic signed [17:0]      window_q [NTAPS];
-  logic [NTAPS-1:0]        entry_clk;
+  assign sample_bank = v_last ? 3'(PHASES - 1) : phase;
 
   always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_ptr <= '0;
-    end else if (write_ptr == LAST_ENTRY) begin
-      write_ptr <= '0;
+      phase <= '0;
+    end else if (v_last || phase == 3'(PHASES - 1)) begin
+      phase <= '0;
     end else begin
-      write_ptr <= write_ptr + 1'b1;
+      phase <= phase + 1'b1;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      base_q <= '0;
-    end else if (boundary) begin
-      base_q <= write_ptr;
-    end
-  end
-
-  for (genvar entry = 0; entry < NTAPS; entry++) begin : g_entry
-    clock_gate u_entry_gate (
+  for (genvar bank = 0; bank < PHASES; bank++) begin : g_bank
+    clock_gate u_bank_gate (
       .clk(clk),
-      .enable(v_valid && (write_ptr == POINTER_BITS'(entry))),
+      .enable(v_valid && (sample_bank == 3'(bank))),
       .test_enable(scan_en),
-      .gclk(entry_clk[entry])
+      .gclk(bank_clk[bank])
     );
 
-    always_ff @(posedge entry_clk[entry] or negedge rst_n) begin
-      if (!rst_n) begin
-        window_i[entry] <= '0;
-        window_q[entry] <= '0;
-      end else begin
-        window_i[entry] <= v_i;
-        window_q[entry] <= v_q;
+    for (genvar index = 0; index < bank_depth(bank); index++) begin : g_entry
+      localparam int ENTRY = bank_offset(bank) + index;
+
+      if (index == 0) begin : g_head
+        always_ff @(posedge bank_clk[bank] or negedge rst_n) begin
+          if (!rst_n) begin
+            window_i[ENTRY] <= '0;
+            window_q[ENTRY] <= '0;
+          end else begin
+            window_i[ENTRY] <= v_i;
+            window_q[ENTRY] <= v_q;
+          end
+        end
+      end else begin : g_shift
+        always_ff @(posedge bank_clk[bank] or negedge rst_n) begin
+          if (!rst_n) begin
+            window_i[ENTRY] <= '0;
+            window_q[ENTRY] <= '0;
+          end else begin
+            window_i[ENTRY] <= window_i[ENTRY-1];
+            window_q[ENTRY] <= window_q[ENTRY-1];
+          end
+        end
       end
     end
   end
 
-  // Entries of taps 2j and 2j+1
-  // Word j is on ram_rdata two cycles after the boundary plus j. The entries are found one cycle
-  // ahead, from pick_next, and held in registers.
-  logic [WORDS-1:0]        pick_next;
-  logic [POINTER_BITS-1:0] near_even_sel;
-  logic [POINTER_BITS-1:0] far_even_sel;
-  logic [POINTER_BITS-1:0] near_odd_sel;
-  logic [POINTER_BITS-1:0] far_odd_sel;
-  logic [POINTER_BITS-1:0] near_even_sel_q;
-  logic [POINTER_BITS-1:0] far_even_sel_q;
-  logic [POINTER_BITS-1:0] near_odd_sel_q;
-  logic [POINTER_BITS-1:0] far_odd_sel_q;
+  // Samples of each slot's taps
+  // Each port takes a fixed entry in each slot, chosen by pick_q.
+  logic signed [17:0] read_i [4][WORDS];
+  logic signed [17:0] read_q [4][WORDS];
+  logic signed [17:0] port_i [4];
+  logic signed [17:0] port_q [4];
 
-  assign pick_next = {pick_q[WORDS-2:0], slot == 4'd0};
+  for (genvar read_slot = 0; read_slot < WORDS; read_slot++) begin : g_read_slot
+    for (genvar port = 0; port < 4; port++) begin : g_port
+      localparam int BANK = read_bank(read_slot, port);
+      localparam int INDEX = read_index(read_slot, port);
 
-  function automatic logic [POINTER_BITS-1:0] behind(input logic [POINTER_BITS-1:0] base,
-                                                     input int distance);
-    logic [POINTER_BITS:0] difference;
-    difference = {1'b0, base} - (POINTER_BITS+1)'(distance);
-    if (difference[POINTER_BITS]) begin
-      difference = difference + (POINTER_BITS+1)'(NTAPS);
+      // Stop elaboration on a read past the end of its bank
+      if (INDEX >= bank_depth(BANK)) begin : g_read_illegal
+        channel_fir_read_past_the_end_of_a_bank u_read_check ();
+      end
+
+      assign read_i[port][read_slot] = window_i[bank_offset(BANK) + INDEX] & {18{pick_q[read_slot]}};
+      assign read_q[port][read_slot] = window_q[bank_offset(BANK) + INDEX] & {18{pick_q[read_slot]}};
     end
-    return difference[POINTER_BITS-1:0];
-  endfunction
+  end
 
   always_comb begin
-    near_even_sel = '0;
-    far_even_sel = '0;
-    near_odd_sel = '0;
-    far_odd_sel = '0;
-    for (int j = 0; j < WORDS; j++) begin
-      if (pick_next[j]) begin
-        near_even_sel = behind(base_q, 2*j);
-        far_even_sel = behind(base_q, NTAPS-1 - 2*j);
-        near_odd_sel = behind(base_q, 2*j+1);
-        far_odd_sel = behind(base_q, NTAPS-2 - 2*j);
+    for (int port = 0; port < 4; port++) begin
+      port_i[port] = '0;
+      port_q[port] = '0;
+      for (int read_slot = 0; read_slot < WORDS; read_slot++) begin
+        port_i[port] = port_i[port] | read_i[port][read_slot];
+        port_q[port] = port_q[port] | read_q[port][read_slot];
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      near_even_sel_q <= '0;
-      far_even_sel_q <= '0;
-      near_odd_sel_q <= '0;
-      far_odd_sel_q <= '0;
-    end else if (|pick_next) begin
-      near_even_sel_q <= near_even_sel;
-      far_even_sel_q <= far_even_sel;
-      near_odd_sel_q <= near_odd_sel;
-      far_odd_sel_q <= far_odd_sel;
-    end
-  end
-
-  logic signed [17:0] near_even_i;
-  logic signed [17:0] far_even_i;
-  logic signed [17:0] near_odd_i;
-  logic signed [17:0] far_odd_i;
-  logic signed [17:0] near_even_q;
-  logic signed [17:0] far_even_q;
-  logic signed [17:0] near_odd_q;
-  logic signed [17:0] far_odd_q;
-
-  assign near_even_i = window_i[near_even_sel_q];
-  assign far_even_i = window_i[far_even_sel_q];
-  assign near_odd_i = window_i[near_odd_sel_q];
-  assign far_odd_i = window_i[far_odd_sel_q];
-  assign near_even_q = window_q[near_even_sel_q];
-  assign far_even_q = window_q[far_even_sel_q];
-  assign near_odd_q = window_q[near_odd_sel_q];
-  assign far_odd_q = window_q[far_odd_sel_q];
-
   // Tap cache
-  // The words of the last set read stay in registers. A period that selects the same set takes
-  // them from there, and a tap write into that set also loads the cached word, as the SRAM would.
-  // The fill of the last word can meet a write in one cycle, and the write is the newer.
+  // Cache word s holds the word that slot s reads from set set_q. In a period that misses,
+  // ram_rdata loads it with no logic in between. A tap write into the cached set clears the valid
+  // flag when it is taken, which is never in a boundary cycle, so the next period reads the SRAM
+  // again.
   logic [31:0]      cache_word [WORDS];
   logic [WORDS-1:0] cache_clk;
-  logic [WORDS-1:0] write_hit;
-  logic [31:0]      cache_pick;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hit_q <= 1'b0;
-      cache_valid_q <= 1'b0;
-      cache_set_q <= '0;
     end else if (boundary) begin
       hit_q <= hit_next;
-      cache_valid_q <= 1'b1;
-      cache_set_q <= set_sel;
     end
   end
 
-  for (genvar word = 0; word < WORDS; word++) begin : g_cache
-    assign write_hit[word] = ram_wen && (ram_addr[9:5] == cache_set_q) && !ram_addr[4]
-                          && (ram_addr[3:0] == 4'(word));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cache_valid_q <= 1'b0;
+    end else if (boundary) begin
+      cache_valid_q <= 1'b1;
+    end else if (write_next && (tap_wr_addr[9:5] == set_q)) begin
+      cache_valid_q <= 1'b0;
+    end
+  end
 
+  for (genvar read_slot = 0; read_slot < WORDS; read_slot++) begin : g_cache
     clock_gate u_cache_gate (
       .clk(clk),
-      .enable((pick_q[word] && !hit_q) || write_hit[word]),
+      .enable(pick_q[read_slot] && !hit_q),
       .test_enable(scan_en),
-      .gclk(cache_clk[word])
+      .gclk(cache_clk[read_slot])
     );
 
-    always_ff @(posedge cache_clk[word] or negedge rst_n) begin
+    always_ff @(posedge cache_clk[read_slot] or negedge rst_n) begin
       if (!rst_n) begin
-        cache_word[word] <= '0;
+        cache_word[read_slot] <= '0;
       end else begin
-        cache_word[word] <= write_hit[word] ? ram_wdata : ram_rdata;
+        cache_word[read_slot] <= ram_rdata;
       end
     end
   end
 
-  always_comb begin
-    cache_pick = '0;
-    for (int j = 0; j < WORDS; j++) begin
-      cache_pick = cache_pick | (cache_word[j] & {32{pick_q[j]}});
-    end
-  end
-
-  // Pre-add and tap capture
-  // Only a selector stands between ram_rdata and tap_q, since the SRAM's clock-to-output leaves
-  // little room for logic.
+  // Pre-add
   logic signed [18:0] pre_even_i;
   logic signed [18:0] pre_odd_i;
   logic signed [18:0] pre_even_q;
   logic signed [18:0] pre_odd_q;
-  logic [31:0]        tap_q;
 
-  always_ff @(posedge tap_clk or negedge rst_n) begin
+  always_ff @(posedge pre_clk or negedge rst_n) begin
     if (!rst_n) begin
       pre_even_i <= '0;
       pre_odd_i <= '0;
       pre_even_q <= '0;
       pre_odd_q <= '0;
-      tap_q <= '0;
     end else begin
-      pre_even_i <= 19'(near_even_i) + 19'(far_even_i);
-      pre_odd_i <= 19'(near_odd_i) + 19'(far_odd_i);
-      pre_even_q <= 19'(near_even_q) + 19'(far_even_q);
-      pre_odd_q <= 19'(near_odd_q) + 19'(far_odd_q);
-      tap_q <= hit_q ? cache_pick : ram_rdata;
+      pre_even_i <= 19'(port_i[0]) + 19'(port_i[2]);
+      pre_odd_i <= 19'(port_i[1]) + 19'(port_i[3]);
+      pre_even_q <= 19'(port_q[0]) + 19'(port_q[2]);
+      pre_odd_q <= 19'(port_q[1]) + 19'(port_q[3]);
     end
   end
 
   // Multiply and add the pair
+  // The multiply of slot s follows its load by a cycle, while pick_q[s + 1] is high, and that of
+  // the last slot while mul_last_q is.
+  logic [WORDS-1:0]   mul_pick;
+  logic [31:0]        tap_word;
   logic signed [15:0] tap_even;
   logic signed [15:0] tap_odd;
   logic signed [35:0] pair_i;
   logic signed [35:0] pair_q;
 
-  assign tap_even = tap_q[15:0];
-  assign tap_odd = tap_q[31:16];
+  assign mul_pick = {mul_last_q, pick_q[WORDS-1:1]};
+
+  always_comb begin
+    tap_word = '0;
+    for (int read_slot = 0; read_slot < WORDS; read_slot++) begin
+      tap_word = tap_word | (cache_word[read_slot] & {32{mul_pick[read_slot]}});
+    end
+  end
+
+  assign tap_even = tap_word[15:0];
+  assign tap_odd = tap_word[31:16];
 
   always_ff @(posedge mul_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -428,13 +502,17 @@ module channel_fir #(
   end
 
   // Accumulate
+  // Each sum starts at the rounding offset of 2^14, so that the rounding needs no adder of its own.
+  // The largest sum stays below 2^38 with the offset.
+  localparam logic signed [38:0] ROUNDING = 39'sd16384;
+
   logic signed [38:0] acc_i;
   logic signed [38:0] acc_q;
   logic signed [38:0] acc_base_i;
   logic signed [38:0] acc_base_q;
 
-  assign acc_base_i = acc_first_q ? '0 : acc_i;
-  assign acc_base_q = acc_first_q ? '0 : acc_q;
+  assign acc_base_i = acc_first_q ? ROUNDING : acc_i;
+  assign acc_base_q = acc_first_q ? ROUNDING : acc_q;
 
   always_ff @(posedge acc_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -452,8 +530,8 @@ module channel_fir #(
   logic signed [19:0] limit_i;
   logic signed [19:0] limit_q;
 
-  assign scaled_i = 24'((acc_i + 39'sd16384) >>> 15);
-  assign scaled_q = 24'((acc_q + 39'sd16384) >>> 15);
+  assign scaled_i = 24'(acc_i >>> 15);
+  assign scaled_q = 24'(acc_q >>> 15);
 
   always_comb begin
     if (scaled_i > 24'sd524287) begin

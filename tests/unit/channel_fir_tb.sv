@@ -94,6 +94,10 @@ module channel_fir_tb;
   int          cache_hits = 0;
   int          selected_rewrites = 0;
   bit          last_hit = 1'b0;
+  bit          word_read [16];
+  int          read_order [16];
+  bit          order_shown = 1'b0;
+  int          invalidations = 0;
   int          last_u_valid = -1;
   bit          write_due = 1'b0;
   bit          write_taken = 1'b0;
@@ -150,15 +154,19 @@ module channel_fir_tb;
 
       if (since >= 1 && since <= WORDS && last_hit) begin
         if (ram_ren) begin
-          $display("FAIL: edge %0d read word %0d of set %0d, which the tap cache holds",
-                   edge_count, since - 1, last_set);
+          $display("FAIL: edge %0d read address %0d, while the tap cache holds set %0d",
+                   edge_count, ram_addr, last_set);
           errors++;
         end
       end else if (since >= 1 && since <= WORDS) begin
-        if (!(ram_men && ram_ren && !ram_wen && ram_addr == 10'(32 * last_set + since - 1))) begin
-          $display("FAIL: edge %0d expected read of word %0d of set %0d, saw men=%b ren=%b wen=%b addr=%0d",
-                   edge_count, since - 1, last_set, ram_men, ram_ren, ram_wen, ram_addr);
+        if (!(ram_men && ram_ren && !ram_wen && ram_addr[9:5] == 5'(last_set) && !ram_addr[4]
+              && int'(ram_addr[3:0]) < WORDS && !word_read[ram_addr[3:0]])) begin
+          $display("FAIL: edge %0d expected a read of a word of set %0d not yet read, saw men=%b ren=%b wen=%b addr=%0d",
+                   edge_count, last_set, ram_men, ram_ren, ram_wen, ram_addr);
           errors++;
+        end else begin
+          word_read[ram_addr[3:0]] = 1'b1;
+          read_order[since - 1] = int'(ram_addr[3:0]);
         end
       end else if (ram_ren) begin
         $display("FAIL: edge %0d read outside the read slots (addr %0d)", edge_count, ram_addr);
@@ -186,8 +194,16 @@ module channel_fir_tb;
         tap_model[tap_wr_addr] = tap_wr_data;
         word_loaded[tap_wr_addr] = 1'b1;
         written++;
+        if (int'(tap_wr_addr[9:5]) == cached_set) begin
+          cached_set = -1;
+          invalidations++;
+        end
       end
 
+      if (v_valid && v_last && dut.phase !== 3'd4) begin
+        $display("FAIL: edge %0d v_last came with the sample count at %0d, not 4", edge_count, dut.phase);
+        errors++;
+      end
       if (v_valid) begin
         hist_i[samples] = longint'(v_i);
         hist_q[samples] = longint'(v_q);
@@ -210,6 +226,25 @@ module channel_fir_tb;
         item.u_i = channel_output(samples - 1, set_sel, 1'b0);
         item.u_q = channel_output(samples - 1, set_sel, 1'b1);
         expected.push_back(item);
+        if (last_boundary >= 0 && !last_hit && !order_shown && loaded) begin
+          $write("channel_fir_tb: SRAM read order");
+          for (int j = 0; j < WORDS; j++) begin
+            $write(" %0d", read_order[j]);
+          end
+          $display("");
+          order_shown = 1'b1;
+        end
+        if (last_boundary >= 0 && !last_hit) begin
+          for (int j = 0; j < WORDS; j++) begin
+            if (!word_read[j]) begin
+              $display("FAIL: edge %0d word %0d of set %0d was not read in its period", edge_count, j, last_set);
+              errors++;
+            end
+          end
+        end
+        for (int j = 0; j < 16; j++) begin
+          word_read[j] = 1'b0;
+        end
         last_boundary = edge_count;
         last_set = set_sel;
         last_hit = cached_set == int'(set_sel);
@@ -405,10 +440,10 @@ module channel_fir_tb;
     end
     $display("channel_fir_tb: NTAPS=%0d, %0d outputs checked (%0d saturated, %0d before the taps were loaded), %0d tap words written",
              NTAPS, checked, saturated, skipped, written);
-    $display("channel_fir_tb: %0d periods took their taps from the cache, %0d rewrites of the selected set",
-             cache_hits, selected_rewrites);
+    $display("channel_fir_tb: %0d periods took their taps from the cache, %0d rewrites of the selected set, %0d writes cleared the cache",
+             cache_hits, selected_rewrites, invalidations);
     if (errors == 0 && checked >= OUTPUTS && saturated > 0 && saturated < checked / 2
-        && cache_hits > 0 && selected_rewrites == 4) begin
+        && cache_hits > 0 && selected_rewrites == 4 && invalidations > 0 && order_shown) begin
       $display("PASS: channel_fir_tb");
     end else begin
       $display("FAIL: channel_fir_tb, %0d errors", errors);
