@@ -9,10 +9,8 @@ FLOORPLAN_TUNER_DEF ?= build/ddc_tuner/4_place.def
 FLOORPLAN_TUNER_NETLIST ?= build/synth/ddc_tuner/ddc_tuner.v
 FLOORPLAN_TOP_DEF ?= build/ddc_top/4_place.def
 FLOORPLAN_OPTIONS ?=
-# Listed miss: the tuner's starting utilization
-# Release 2.0 keeps 1.1's outline, which 1.1's netlist filled to 52.1%. The sample window ring and
-# the tap cache that save power add cells, so the 2.0 netlist fills the same core to 58%.
-FLOORPLAN_TUNER_MISSES := --listed-miss utilization
+# Listed misses of the tuner's checks, none since release 2.1
+FLOORPLAN_TUNER_MISSES :=
 
 .PHONY: check-floorplan-tuner check-floorplan-top check-floorplan-selftest
 
