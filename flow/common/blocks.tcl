@@ -77,7 +77,7 @@ proc report_block_advances {instances clock_pin libraries file} {
 
 # Put buffers in front of a block's clock pin, one at a time, while each brings its advance in the
 # scene nearer to the target. Returns the buffers that stay.
-proc delay_block_clock {instance clock_pin library scene buffer} {
+proc delay_block_clock {instance clock_pin library scene buffers} {
     set block [ord::get_db_block]
     set pin [[$block findInst $instance] findITerm $clock_pin]
     set added 0
@@ -85,24 +85,29 @@ proc delay_block_clock {instance clock_pin library scene buffer} {
         estimate_parasitics -placement
         lassign [block_advance $instance $clock_pin $library $scene] advance target
         if {$advance <= $target} break
-        set source [$pin getNet]
-        set cell [insert_buffer -buffer_cell $buffer -load_pins [list $instance/$clock_pin] \
-            -buffer_name ${instance}_clock_delay -net_name ${instance}_clock_delayed]
-        estimate_parasitics -placement
-        set new_advance [lindex [block_advance $instance $clock_pin $library $scene] 0]
-        if {abs($new_advance - $target) < $advance - $target} {
-            incr added
-            continue
-        }
 
-        # Take back a buffer that overshoots
-        set inst [$block findInst [get_full_name $cell]]
-        set delayed [$pin getNet]
-        $pin disconnect
-        $pin connect $source
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $delayed
-        break
+        # Try each delay cell and keep the one that lands nearest the target, if any comes nearer
+        set best ""
+        set best_miss [expr {$advance - $target}]
+        foreach buffer $buffers {
+            set source [$pin getNet]
+            set cell [insert_buffer -buffer_cell $buffer -load_pins [list $instance/$clock_pin]                 -buffer_name ${instance}_clock_delay -net_name ${instance}_clock_delayed]
+            estimate_parasitics -placement
+            set miss [expr {abs([lindex [block_advance $instance $clock_pin $library $scene] 0] - $target)}]
+            set inst [$block findInst [get_full_name $cell]]
+            set delayed [$pin getNet]
+            $pin disconnect
+            $pin connect $source
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $delayed
+            if {$miss < $best_miss} {
+                set best $buffer
+                set best_miss $miss
+            }
+        }
+        if {$best eq ""} break
+        insert_buffer -buffer_cell $best -load_pins [list $instance/$clock_pin]             -buffer_name ${instance}_clock_delay -net_name ${instance}_clock_delayed
+        incr added
     }
     estimate_parasitics -placement
     lassign [block_advance $instance $clock_pin $library $scene] advance target

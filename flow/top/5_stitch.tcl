@@ -82,7 +82,7 @@ if {[llength $failures]} {
     error "constraints are not clean:\n[join $failures \n]"
 }
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -max_wire_length $max_wire_length
 detailed_placement
 check_placement -verbose
 trace_scan_segments $scan_chains $lockup_latch $lockup_gate $scan_enable

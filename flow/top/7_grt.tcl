@@ -45,7 +45,8 @@ report_scenes $scenes $build_dir/reports/7_grt.routed_timing.txt grt
 # Repair on the routed wires
 # Sign-off extracts with 12% more capacitance at the slow corner than the flow's nominal rules,
 # so slew and load keep a fifth of each limit in hand.
-repair_design -case_ports -slew_margin $repair_margin -cap_margin $repair_margin
+repair_design -case_ports -slew_margin $repair_margin -cap_margin $repair_margin \
+    -max_wire_length $max_wire_length
 set tuner_views [dict create func_slow $tuner_lib func_fast [lindex $fast_libraries end]]
 set_mode func
 set held [hold_block_output_ports $tuners [block_budgets $tuner_budget_sdc] $tuner_clock_pin \

@@ -118,7 +118,9 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 450
 set cts_max_skew 0.15
 set tuner_clock_pin clk
-set tuner_clock_delay sg13g2_buf_2
+# A tuner's clock pin that comes in too early is delayed by the cell of this list that lands it
+# nearest its target. One size alone left a step of 0.15 ns, and one pin 0.12 ns early once routed.
+set tuner_clock_delay {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set tuner_advance_tolerance 0.1
 set fifo_srams {u_fifo0.u_fifo_ram.u_sram u_fifo1.u_fifo_ram.u_sram u_fifo2.u_fifo_ram.u_sram u_fifo3.u_fifo_ram.u_sram}
 set fifo_read_clock B_CLK
@@ -130,6 +132,10 @@ set hold_margin 0.1
 # The tree left the requantizer's multiplier with 0.25 ns of setup slack at the slow corner, and
 # the routed wires took 0.05 ns more, so setup repair keeps 0.5 ns in hand.
 set setup_margin 0.5
+# A configuration register at the spine's east end reached the AGC loops at its centre through one
+# sg13g2_inv_1 on a 158 fF wire (0.77 ns, 0.99 ns of slew), which repair left alone because the
+# path met its margin on estimated wires. Wires longer than this get buffers.
+set max_wire_length 500
 # The padding counts from each tuner's own clock reference, as the flat timing and the tuner's
 # budgets do. With 0.05 ns over the budget on placement estimates, sign-off's minimum-RC
 # extraction still put one tuner input 0.005 ns short in the flat timing, 0.055 ns earlier than
