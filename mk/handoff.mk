@@ -11,7 +11,7 @@ HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
 RUN ?=
 
 # Release
-HANDOFF_RELEASE := 2.0
+HANDOFF_RELEASE := 2.1
 HANDOFF_TOP_BUILD := build/ddc_top
 HANDOFF_TOP_SIGNOFF := build/signoff/ddc_top
 HANDOFF_DATABASE_ddc_top ?= $(HANDOFF_TOP_BUILD)/8_route.odb
@@ -124,6 +124,9 @@ sdc-load-selftest:
 	if [ $$failures != 0 ]; then echo "selftest: $$failures of $$count cases wrong"; exit 1; fi; \
 	echo "selftest: all $$count load check cases behave as stated"
 
+# Both cell library revisions on the top's worst paths, timed from the collected files
+HANDOFF_LIBCMP := build/libcmp/handoff
+
 # Hand-off
 # The views are built first and collected as they stand. The files of every kind are copied
 # before any miss fails the run, so that one run lists every miss, and the manifest is written
@@ -212,6 +215,8 @@ handoff-collect:
 	$(if $(HANDOFF_SIGNOFF_REPORTS),$(handoff_signed_check)) \
 	$(MAKE) --no-print-directory sdc-load-check  SDC_DIR=$(HANDOFF)/sdc \
 		SDC_LOGS=$(HANDOFF)/logs SDC_LOAD_REPORT=$(HANDOFF)/reports/sdc_load.txt || status=1; \
+	$(MAKE) --no-print-directory library-compare LIBCMP_HANDOFF=$(HANDOFF) LIBCMP_BUILD=$(HANDOFF_LIBCMP) \
+		&& cp $(HANDOFF_LIBCMP)/compare.txt $(HANDOFF)/reports/library_compare.txt || status=1; \
 	if [ $$status != 0 ]; then echo "handoff: FAIL, $(HANDOFF) is incomplete and has no manifest"; exit 1; fi
 	$(HANDOFF_PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --run $(RUN) --release $(HANDOFF_RELEASE)
 	@echo "handoff: PASS, release $(HANDOFF_RELEASE), run $(RUN) in $(HANDOFF)"

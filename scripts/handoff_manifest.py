@@ -22,6 +22,9 @@ RELEASES = {
     "2.0": ("Both levels are rebuilt from the RTL, which holds the loss marker's count of release 1.1 "
             "and the power savings of release 2.0. Outlines, pins and the tuners' places are those "
             "of release 1.1."),
+    "2.1": ("Both levels are rebuilt from the RTL of release 2.0 with the tuner's channel FIR "
+            "made smaller, so the tuner's cells fill its core to the specification's starting "
+            "utilization. Outlines, pins and the tuners' places are those of release 1.1."),
 }
 
 
@@ -43,6 +46,7 @@ def contents(release):
         "reports/rebudget.rst": "Record of the tuner's rebudget",
         "reports/summary.txt": "Flat timing figures of both modes",
         "reports/sdc_load.txt": "Load check of the resolved constraints in OpenSTA, excerpt",
+        "reports/library_compare.txt": "Top's worst setup paths under the platform's and the kit's cell library",
     }
     for corner in ("slow", "typ", "fast"):
         files[f"lib/ddc_tuner_{corner}.lib"] = f"Tuner timing model with the arcs of both modes, {CORNERS[corner]}"
