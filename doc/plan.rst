@@ -931,3 +931,25 @@ for 0.9 mW, and no cache about 13,000 um2, with the power goal then a listed
 miss at its best figure.
 
 The specification's utilization comes first.
+
+The kit's own cell library
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off times the cells with the platform's Liberty (revision 0.1.3), and the
+hand-off's load check with the kit's own (revision 0.1.4). ``make
+library-compare`` shows that both describe the same cells: area, pins,
+functions and arcs are equal, and the delay and constraint tables differ by
+0.4% at most. The kit's revision gives every input pin a capacitance range in
+place of one value, and a timer takes the upper end on late paths and the
+lower end on early ones. Each stage of the top's worst paths then loads 1 to
+1.4 fF more and takes about 5% longer, and the clock skew beyond the common
+point grows. On release 2.0 that cost the top 0.47 ns (+0.380 ns against
+-0.092 ns), and on 1.1 0.39 ns.
+
+The top's worst path in 2.1's first layout ran from a configuration register
+at the spine's east end to the AGC loops at its centre, through one
+``sg13g2_inv_1`` on a 158 fF wire (0.77 ns, with 0.99 ns of slew at the next
+gate). The top's layout now buffers every wire longer than 500 um, which took
+its setup slack from +0.394 to +0.700 ns. Under the kit's revision it reads
++0.305 ns, so the top stays positive under both revisions with no change to
+the constraints.

@@ -1,30 +1,30 @@
 name,figure,value
 ddc_top,bench_cycles,11700
 ddc_top,bench_cycles_per_sample,10
-ddc_top,cell_area_um2,196815
+ddc_top,cell_area_um2,201994
 ddc_top,core_area_um2,1.06674e+06
 ddc_top,die_area_um2,5.1036e+06
 ddc_top,excepted_endpoints,3358
 ddc_top,exceptions,8
-ddc_top,hold_slack_ns,0.039509
+ddc_top,hold_slack_ns,0.047648
 ddc_top,max_delays_ns,16.9
 ddc_top,period_ns,9.76562
-ddc_top,power_mw,92.9033
-ddc_top,setup_slack_ns,0.380114
+ddc_top,power_mw,89.3776
+ddc_top,setup_slack_ns,0.699939
 ddc_top,synth_cells,7367
 ddc_top,timed_endpoints,11179
-ddc_top,wire_length_um,1.10439e+06
+ddc_top,wire_length_um,1.13282e+06
 ddc_tuner,bench_cycles,11700
 ddc_tuner,bench_cycles_per_sample,10
-ddc_tuner,cell_area_um2,473457
+ddc_tuner,cell_area_um2,432263
 ddc_tuner,core_area_um2,920423
 ddc_tuner,die_area_um2,947255
 ddc_tuner,excepted_endpoints,0
 ddc_tuner,exceptions,4
-ddc_tuner,hold_slack_ns,0.080984
+ddc_tuner,hold_slack_ns,0.085249
 ddc_tuner,period_ns,9.76562
-ddc_tuner,power_mw,21.3494
-ddc_tuner,setup_slack_ns,0.775156
-ddc_tuner,synth_cells,25973
-ddc_tuner,timed_endpoints,22052
-ddc_tuner,wire_length_um,1.30992e+06
+ddc_tuner,power_mw,20.4131
+ddc_tuner,setup_slack_ns,0.817078
+ddc_tuner,synth_cells,21885
+ddc_tuner,timed_endpoints,21630
+ddc_tuner,wire_length_um,1.12573e+06
