@@ -20,10 +20,10 @@ extra-bench-check:
 	cmp -s $(EXTRA_DIR)/check/ddc_extra_tb.sv tests/extra/ddc_extra_tb.sv \
 		|| { echo "extra: tests/extra/ddc_extra_tb.sv differs from a fresh run"; status=1; }; \
 	for file in $(EXTRA_DIR)/check/cases/*.hex; do \
-		cmp -s $$file tests/extra/cases/$$(basename $$file) \
-			|| { echo "extra: tests/extra/cases/$$(basename $$file) differs from a fresh run"; status=1; }; \
+		cmp -s $$file tests/cases/extra/$$(basename $$file) \
+			|| { echo "extra: tests/cases/extra/$$(basename $$file) differs from a fresh run"; status=1; }; \
 	done; \
-	for file in tests/extra/cases/*.hex; do \
+	for file in tests/cases/extra/*.hex; do \
 		[ -e $(EXTRA_DIR)/check/cases/$$(basename $$file) ] || { echo "extra: $$file is not generated any more"; status=1; }; \
 	done; \
 	[ $$status = 0 ] && echo "extra: the extra bench and its cases match their generators"; exit $$status

@@ -31,7 +31,7 @@ module ddc_extra_tb;
 
   localparam logic [15:0] MARKER_I  = 16'h8000;
   localparam int          COUNT_MAX = 65535;
-  localparam string CASE_FOLDER  = "tests/extra/cases/";
+  localparam string CASE_FOLDER  = "tests/cases/extra/";
   localparam int MATCH_WORDS     = 4;
   localparam int ERROR_PRINTS    = 12;
   localparam int SETTLE_EDGES    = 500;
