@@ -7,18 +7,20 @@ reset, one supply pair fed at the block's edges and a keep-out on its west edge
 that holds the chip's process monitor. The LEF in the hand-off is the reference
 for every coordinate, and the Liberty models for every timing figure. The
 figures below name the run that made them, and the run records are in
-``runs/``. Release 2.0 is run ``release_4``, release 1.1 run ``release_3`` and
-release 1.0 run ``release_2``.
+``runs/``. Release 2.1 is run ``release_5``, release 2.0 run ``release_4``,
+release 1.1 run ``release_3`` and release 1.0 run ``release_2``.
 
-Release 2.0 changes nothing at the block's pins: its outline, pins, supply
+Release 2.1 changes nothing at the block's pins: its outline, pins, supply
 pins, keep-out and the tuners' places are those of 1.1, and ``make handoff``
 checks them against tables of 1.1 (``reports/pin_table.txt``). The function is
-1.1's, with the same loss marker. What changes for you is power and the views:
-the block draws 92.90 mW on the workload at the typical corner, against
-112.86 mW in 1.1 (see "Supplies"), its clock insertion delay is up to 0.4 ns
-longer (see "Clock and reset"), and every Liberty, netlist, SPEF and constraint
-file of the hand-off is new. Each scan chain is 2,019 or 2,020 flip-flops long
-(see "Scan").
+that of 1.1 and 2.0. Inside the tuners the channel FIR is smaller, and at the
+top the layout buffers its long spine wires. What changes for you is in the
+views: the block draws 89.38 mW on the workload at the typical corner, against
+92.90 mW in 2.0 (see "Supplies"), its clock insertion delay is about 0.5 ns
+shorter (see "Clock and reset"), every Liberty, netlist, SPEF and constraint
+file of the hand-off is new, and the top stays positive in a timer that reads
+the kit's own revision of the cell library (see "Cell library revisions").
+Each scan chain is 1,987 or 1,988 flip-flops long (see "Scan").
 
 Clock and reset
 ---------------
@@ -28,15 +30,15 @@ Clock and reset
 Balance your clock tree to the block's ``clk`` pin with the insertion delay of
 the block's Liberty model, which runs from the pin to the block's registers
 (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``ddc_top_MODE_CORNER.lib``,
-at a sharp edge, run ``release_4``). The tuners' trees are built from smaller cells
-in 2.0, so the block's latest register is 0.15 to 0.4 ns later than in 1.1:
+at a sharp edge, run ``release_5``). The tuners' clock trees are shallower in
+2.1, so the block's latest register is about 0.5 ns earlier than in 2.0:
 
 ==========================  ==================  ==================  ==================
-Corner                      Earliest (ns)       Latest (ns)         Latest in 1.1 (ns)
+Corner                      Earliest (ns)       Latest (ns)         Latest in 2.0 (ns)
 ==========================  ==================  ==================  ==================
-slow, 1.08 V, 125 C         2.312               2.880               2.475
-typical, 1.20 V, 25 C       1.465               1.825               1.573
-fast, 1.32 V, -40 C         0.975               1.205               1.057
+slow, 1.08 V, 125 C         1.832               2.330               2.880
+typical, 1.20 V, 25 C       1.157               1.478               1.825
+fast, 1.32 V, -40 C         0.769               0.985               1.205
 ==========================  ==================  ==================  ==================
 
 The port budgets count from the mean clock arrival at the block's registers.
@@ -60,15 +62,50 @@ An input figure is the latest arrival after the clock edge (the minimum is 0),
 and an output figure is the time that your capture takes after the block's
 pin. The constraints in the hand-off's ``sdc/`` hold these budgets resolved to
 plain SDC, and load in a timer with only the kit, the netlists and the
-parasitics (``reports/sdc_load.txt``, run ``release_4``). That check reads the
-kit's own revision of the cell libraries, and in ``func`` it gives the top
--0.092 ns of setup slack where sign-off, with the platform's libraries, gives
-+0.380 ns; in 1.1 the same check read 0.39 ns less than sign-off as well.
+parasitics (``reports/sdc_load.txt``, run ``release_5``). That check reads the
+kit's own revision of the cell library, and in ``func`` it gives the top
++0.305 ns of setup slack where sign-off gives +0.700 ns, and -0.004 ns of
+hold slack at the slow corner where sign-off gives +0.100 ns (see "Cell library
+revisions").
 
 ``rst_n`` can be asserted at any time and is released through a synchronizer,
 so keep ``clk`` running while it is low, and keep it low for at least 2 clock
 periods (the interface document, section "Reset", which also lists what a
 reset clears).
+
+Cell library revisions
+----------------------
+
+Sign-off times the cells with the Liberty of the OpenROAD platform (revision
+0.1.3 of ``sg13g2_stdcell``), and the load check with the kit's own (revision
+0.1.4). ``reports/library_compare.txt`` in the hand-off times the top's worst
+``func`` setup paths at the slow corner under both, from the hand-off's own
+netlists, parasitics and constraints (``make library-compare``):
+
+=======  ==================  ==================  ===========================================
+Release  Platform (0.1.3)    Kit (0.1.4)         Worst path under the kit
+=======  ==================  ==================  ===========================================
+1.1      +0.573 ns           +0.185 ns           ``u_decoder`` AGC step to ``u_agc3.level_q``
+2.0      +0.380 ns           -0.092 ns           ``u_requant`` mantissa to ``mult_i_q[24]``
+2.1      +0.700 ns           +0.305 ns           ``u_decoder`` AGC step to ``u_agc2.level_q``
+=======  ==================  ==================  ===========================================
+
+Both revisions describe the same cells. Area, pins, functions and timing arcs
+are equal in all 84 cells, and the delay, transition and constraint tables
+differ by 0.4% at most. The kit's revision gives 392 input pin capacitances
+as a range in place of one value, with the upper end a median 9% above the
+platform's value (up to 65% for the clock gate's ``GATE`` pin). A timer takes
+the upper end on late paths and the lower end on early ones. On the top's
+worst paths each data stage then drives 1 to 1.4 fF more and takes about 5%
+longer: ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1`` and ``sg13g2_o21ai_1`` lose 15 to
+19 ps a stage, and a path of 40 stages loses 0.39 to 0.47 ns, less about 0.1 ns
+of clock reconvergence credit. The SRAM libraries are the kit's in both runs.
+
+If your flow reads the kit's revision, expect the block's setup slack about
+0.4 ns below the figures of this document. Hold was compared at the slow
+corner only, by the load check; the fast corner under the kit's revision was
+not timed, and its lower capacitances make early paths faster. Release 2.1 keeps the top positive under both revisions with margin in
+the layout; the constraints are those of 2.0.
 
 Supplies
 --------
@@ -90,21 +127,21 @@ south, north   TopMetal1   VDD 2,     the ends of the strap pair in the channel
 The block's sign-off feeds the grid at those points alone. The specification's
 static IR-drop limit is 3% per rail, shared between the levels: the tuner keeps
 2.0% and the top 1.0%, both counted from these pins. Measured at the typical
-corner with 92.90 mW, the top of release 2.0 drops 0.208% on VDD, and the
-sum with a tuner's own drop is at most 0.322% (run ``release_4``; the supply entry
+corner with 89.38 mW, the top of release 2.1 drops 0.211% on VDD, and the
+sum with a tuner's own drop is at most 0.310% (run ``release_5``; the supply entry
 is derived in record ``top_ir_1``).
 
 Power on the workload case at the typical corner in ``func`` (sign-off's
 ``power_mw``, with the SDCs' loads and drivers and each tuner at its own run's
 figure):
 
-==================  ==============  ==============
-Level               Release 1.1     Release 2.0
-==================  ==============  ==============
-each tuner          25.99 mW        21.35 mW
-top's own cells     8.90 mW         7.51 mW
-block               112.86 mW       92.90 mW
-==================  ==============  ==============
+==================  ==============  ==============  ==============
+Level               Release 1.1     Release 2.0     Release 2.1
+==================  ==============  ==============  ==============
+each tuner          25.99 mW        21.35 mW        20.41 mW
+top's own cells     8.90 mW         7.51 mW         7.73 mW
+block               112.86 mW       92.90 mW        89.38 mW
+==================  ==============  ==============  ==============
 
 The drop of your ring and grid up to the block's edge comes on top of the IR
 figures, so keep it within what is left of the 3%.
@@ -224,15 +261,16 @@ flip-flop is on one of them. Chain k passes a segment of the top's flip-flops,
 then a lockup latch (``scan_lockup_k``, open while ``clk`` is low), then chain
 k mod 2 of tuner k / 2, and leaves that tuner's ``scan_out`` for the block's
 pin. The 64 count registers of the loss marker are placed and stitched like
-every other flip-flop since release 2.0, and the tuner's chains grew with its
-new registers (run ``release_4``, shift simulation of every chain):
+every other flip-flop since release 2.0. The tuner's chains are 32 flip-flops
+shorter in 2.1, because its FIR has fewer registers (run ``release_5``, shift
+simulation of every chain):
 
 =========  ===================  ===============  =============  ==============
 Chain      Through              Top flip-flops   Tuner chain    Length
 =========  ===================  ===============  =============  ==============
-0, 2, 4,   ``u_tuner0..3``,     208              1,811          2,019
+0, 2, 4,   ``u_tuner0..3``,     208              1,779          1,987
 6          chain 0
-1, 3, 5,   ``u_tuner0..3``,     209              1,811          2,020
+1, 3, 5,   ``u_tuner0..3``,     209              1,779          1,988
 7          chain 1
 =========  ===================  ===============  =============  ==============
 
@@ -247,9 +285,9 @@ Hand-off views
 ``make handoff RUN=NAME`` collects the views of the routed and signed-off
 levels in ``build/handoff/``, with ``MANIFEST.rst``, which names every file,
 its size and checksum, the release, the run and the commit. It collects
-release 2.0, and ``reports/pin_table.txt`` in it shows both abstracts' sizes
-and every pin shape, and the tuners' places, equal to 1.1's. Releases 1.1 and
-1.0 are rebuilt from their commits with ``make rebuild-release``.
+release 2.1, and ``reports/pin_table.txt`` in it shows both abstracts' sizes
+and every pin shape, and the tuners' places, equal to 1.1's. Releases 2.0, 1.1
+and 1.0 are rebuilt from their commits with ``make rebuild-release``.
 
 =================  ====================================================================
 Folder             Content
@@ -269,15 +307,16 @@ Folder             Content
 ``constraints/``   the tuner's partition constraints with its budgets, as sign-off
                    reads them
 ``reports/``       the tuner's port budget table and rebudget record, the flat timing
-                   reports of both modes and corners, and the load check of ``sdc/``
+                   reports of both modes and corners, the load check of ``sdc/``,
+                   and the top's worst paths under both cell library revisions
 ``logs/``          the logs of the constraint writer and the load check
 =================  ====================================================================
 
 For a flat timing run of the chip, read the top's netlist with the tuner's
 netlist in all four instances, and each level's SPEF, the tuner's once for each
-instance path. Flat timing of both levels in ``func`` gives +0.380 ns
-of setup and +0.040 ns of hold slack, and every tuner port lies inside its
-budgets, which release 2.0 left as they were (run ``release_4``).
+instance path. Flat timing of both levels in ``func`` gives +0.699 ns
+of setup and +0.048 ns of hold slack, and every tuner port lies inside its
+budgets, which release 2.1 left as they were (run ``release_5``).
 
 What sign-off did not check
 ---------------------------
@@ -287,9 +326,9 @@ What sign-off did not check
 * Metal fill and density are not checked, and the GDS holds no fill.
 * Power leaves out glitches, because the activity comes from a simulation
   without cell delays.
-* The equivalence of RTL and netlist is a full proof only in part: 325 of the
-  tuner's 11,083 compare points (the FIR's multiply and accumulate among them)
-  rest on 20,000 random cycles in run ``release_4``, and part of the top's (the
+* The equivalence of RTL and netlist is a full proof only in part: 249 of the
+  tuner's 10,891 compare points (the FIR's multiply and accumulate among them)
+  rest on 20,000 random cycles in run ``release_5``, and part of the top's (the
   requantizer's multiplier) did in 1.1.
 * Static IR drop only: no dynamic drop and no current density.
 * Each tuner's drop at the top counts at one point of the instance.

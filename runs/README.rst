@@ -33,6 +33,9 @@ rebuild_5          three PASS       +0.573          0          +0.070       0   
 power_2            tuner PASS       +0.380          0          +0.040       0         0       196,815 top
 release_4          both PASS        +0.380          0          +0.040       0         0       clean rebuild
 area_1             synthesis        n/a             n/a        n/a          n/a       n/a     444,735 (2.0)
+rebuild_6          both PASS        +0.380          0          +0.040       0         0       2.0 from its commit
+area_2             synthesis        n/a             n/a        n/a          n/a       n/a     403,513 (2.1)
+release_5          both PASS        +0.700          0          +0.048       0         0       clean rebuild
 =================  ===============  ==============  =========  ===========  ========  ======  ====================
 
 Areas are cell areas without fillers, except where marked. Hold at placement
