@@ -284,8 +284,9 @@ Hand-off views
 
 ``make handoff RUN=NAME`` collects the views of the routed and signed-off
 levels in ``build/handoff/``, with ``MANIFEST.rst``, which names every file,
-its size and checksum, the release, the run and the commit. It collects
-release 2.1, and ``reports/pin_table.txt`` in it shows both abstracts' sizes
+its size and checksum, the release, the run and the commit. The release that
+it names is the one that ``HANDOFF_RELEASE`` in ``mk/handoff.mk`` sets (2.1 in
+run ``release_5``). ``reports/pin_table.txt`` in it shows both abstracts' sizes
 and every pin shape, and the tuners' places, equal to 1.1's. Releases 2.0, 1.1
 and 1.0 are rebuilt from their commits with ``make rebuild-release``.
 

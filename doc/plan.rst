@@ -117,6 +117,14 @@ uses only that set. The FIR reads the set's ``NTAPS/4`` words in the first
 ``NTAPS/4`` cycles of the 10-cycle output period, in the order that section
 "Release 2.1: area" gives, so ``10 - NTAPS/4`` cycles stay free for tap writes.
 
+The specification allows ``NTAPS`` up to 40, but the RTL stops at 36 because of
+the tap writes. The tap SRAM has a single port, and ``channel_fir`` takes a
+write only while ``slot`` lies from ``NTAPS/4 - 1`` to 8 (``tap_wr_ready``), so
+that the write's SRAM cycle comes after the period's last read. The tap cache
+does not move these slots, even in a period that reads nothing. At 36 taps the
+nine reads leave one write cycle in each period. At 40 taps the ten reads would
+fill the period, and no tap write would ever be taken.
+
 Power estimator
 ~~~~~~~~~~~~~~~
 
@@ -785,7 +793,7 @@ power-est-tuner`` against 2.0's sign-off figure of 21.35 mW.
 =====================================  ===========  ===========  ===========
 Change                                 Area (um2)   Power (mW)   Utilization
 =====================================  ===========  ===========  ===========
-2.0 as released (run ``area_1``)                                58.2%
+2.0 as released (run ``area_1``)                                 58.2%
 Polyphase sample banks                 -29,800      +0.3         54.3%
 Cache words as the tap register        -7,400       -0.1         53.3%
 Rounding offset in the accumulator     -1,900       0            53.0%

@@ -24,26 +24,26 @@ bus, and the ECO removed them.
 Runs
 ----
 
-================  ==========================================================  ======================================
-Run               Seen                                                        Fix for the next run
-================  ==========================================================  ======================================
-1                 ``parasitics``: 226 of 11,629 nets with no or partial       Names of new registers keep their bus
+================  ============================================================  ======================================
+Run               Seen                                                          Fix for the next run
+================  ============================================================  ======================================
+1                 ``parasitics``: 226 of 11,629 nets with no or partial         Names of new registers keep their bus
                   parasitics; ``power``: instance ``u_requant.lost_q\[5\]...``  brackets escaped, as the netlist
-                  not found. The new registers were named ``lost_q[5]...``    reader does for the 1.0 registers.
+                  not found. The new registers were named ``lost_q[5]...``      reader does for the 1.0 registers.
                   in the database, which the DEF then read as a bus bit.
-2                 ``electrical``: 325.1 fF at ``u_requant.lost_q[18]...``     A group of new flops goes in between
-                  ``/Q`` (limit 300). Its scan link ran 1.3 mm to a           two consecutive segment flops near it,
-                  segment flop in ``u_decoder``; global routing had put it    and each 400 um of a link gets a
-                  at 160 fF, under repair's margin.                           buffer (10, later 11).
-3                 Sign-off passed but the top's register skew went from       Only nets that drive flops alone count
-                  0.252 to 0.689 ns (clock report): new flops hung on clock   as leaves (143 of them).
+2                 ``electrical``: 325.1 fF at ``u_requant.lost_q[18]...``       A group of new flops goes in between
+                  ``/Q`` (limit 300). Its scan link ran 1.3 mm to a             two consecutive segment flops near it,
+                  segment flop in ``u_decoder``; global routing had put it      and each 400 um of a link gets a
+                  at 160 fF, under repair's margin.                             buffer (10, later 11).
+3                 Sign-off passed but the top's register skew went from         Only nets that drive flops alone count
+                  0.252 to 0.689 ns (clock report): new flops hung on clock     as leaves (143 of them).
                   nets that also fed clock buffers, 0.42 ns early.
-4                 ``clocks``: 162.09 ps of slew at ``u_requant.lost_q[30]``   Each new flop moves to the buffer of
-                  ``/CLK`` at the typical corner (limit 150), 6 pins over.    the leaf that takes it; nets that the
-                  The leaves near the requantizer had filled, and flops       1.0 layout holds untouched are passed
-                  were up to 154 um from their leaf buffer.                   over.
+4                 ``clocks``: 162.09 ps of slew at ``u_requant.lost_q[30]``     Each new flop moves to the buffer of
+                  ``/CLK`` at the typical corner (limit 150), 6 pins over.      the leaf that takes it; nets that the
+                  The leaves near the requantizer had filled, and flops         1.0 layout holds untouched are passed
+                  were up to 154 um from their leaf buffer.                     over.
 5                 ``SIGNOFF PASS ddc_top_eco: 31 passed``.
-================  ==========================================================  ======================================
+================  ============================================================  ======================================
 
 The runs before run 1 stopped in the script: a queue of dead nets that named a
 net twice, and three 1.0 cells that repair's legalizer shifted by one site.

@@ -62,18 +62,14 @@ follow their corners, the first value of the first ``cell_rise`` table of one
 output pin was read from each Liberty view of the hand-off
 (``build/handoff/lib``) by a short Python reading of the files:
 
-==========  ========  ===========  ===========  ===========
-View        Pin       slow (ns)    typ (ns)     fast (ns)
-==========  ========  ===========  ===========  ===========
-ddc_tuner   iq_valid  1.785        1.130        0.755
-(func)
-ddc_tuner   iq_valid  1.785        1.130        0.755
-(shift)
-ddc_top     out_valid 3.233        2.043        1.353
-(func)
-ddc_top     out_valid 3.233        2.043        1.353
-(shift)
-==========  ========  ===========  ===========  ===========
+=================  =========  ===========  ===========  ===========
+View               Pin        slow (ns)    typ (ns)     fast (ns)
+=================  =========  ===========  ===========  ===========
+ddc_tuner (func)   iq_valid   1.785        1.130        0.755
+ddc_tuner (shift)  iq_valid   1.785        1.130        0.755
+ddc_top (func)     out_valid  3.233        2.043        1.353
+ddc_top (shift)    out_valid  3.233        2.043        1.353
+=================  =========  ===========  ===========  ===========
 
 The fast views hold fast delays, about 0.42 of the slow ones. Only these two
 pins were read; the other arcs were not compared.
@@ -88,13 +84,13 @@ coverage side by side with the tuner's layout at eight threads. On this
 machine, three runs of ``.ci/run`` from fresh clones with an empty home folder
 passed:
 
-==========  ==========================================  ======  ==========
-Commit      Grouping                                    Exit    Time
-==========  ==========================================  ======  ==========
-``987a001`` as landed: all groups side by side          0       7 min 13 s
-``75bf38e`` sign-off runs in sequence on 6 cores        0       15 min 49 s
-``cd715a4`` sign-off runs in sequence on 8 cores        0       12 min 46 s
-==========  ==========================================  ======  ==========
+===========  ==========================================  ======  ===========
+Commit       Grouping                                    Exit    Time
+===========  ==========================================  ======  ===========
+``987a001``  as landed: all groups side by side          0       7 min 13 s
+``75bf38e``  sign-off runs in sequence on 6 cores        0       15 min 49 s
+``cd715a4``  sign-off runs in sequence on 8 cores        0       12 min 46 s
+===========  ==========================================  ======  ===========
 
 The failure was not seen again, so these runs show only that the new grouping
 passes, not that the race is gone.

@@ -26,24 +26,24 @@ changes``: the own checks rewrite ``doc/budget_table.rst``, committed after.
 The synthesized tuner netlist equals the one of run ``area_2``, and every
 sign-off figure equals those of ``runs/signoff.csv``.
 
-=======================================  ==============  ==============
-Figure                                   2.0             2.1
-=======================================  ==============  ==============
-Tuner cells (synthesis)                  25,973          21,885
-Tuner starting utilization               58.2%           52.8%
-Tuner routed utilization                 66.7%           62.2%
-Tuner power (mW)                         21.35           20.41
-Tuner clock / sequential / comb. (mW)    2.76/11.42/7.17 2.57/10.99/6.85
-Top power (mW)                           92.90           89.38
-Tuner setup / hold (ns)                  +0.775/+0.081   +0.817/+0.085
-Top setup / hold (ns)                    +0.380/+0.040   +0.700/+0.048
-Load check, top setup / hold (kit, ns)   -0.092/+0.147   +0.305/-0.004
-IR sum per rail                          0.322%          0.310%
-Tuner clock buffers, latency, skew (ns)  1,198, 1.93,    1,027, 1.65,
-                                         0.17            0.20
-Top latency, skew (ns)                   2.89, 0.28      2.38, 0.22
-Flops behind a gate (tuner)              71.3%           71.6%
-=======================================  ==============  ==============
+=======================================  ===============  ===============
+Figure                                   2.0              2.1
+=======================================  ===============  ===============
+Tuner cells (synthesis)                  25,973           21,885
+Tuner starting utilization               58.2%            52.8%
+Tuner routed utilization                 66.7%            62.2%
+Tuner power (mW)                         21.35            20.41
+Tuner clock / sequential / comb. (mW)    2.76/11.42/7.17  2.57/10.99/6.85
+Top power (mW)                           92.90            89.38
+Tuner setup / hold (ns)                  +0.775/+0.081    +0.817/+0.085
+Top setup / hold (ns)                    +0.380/+0.040    +0.700/+0.048
+Load check, top setup / hold (kit, ns)   -0.092/+0.147    +0.305/-0.004
+IR sum per rail                          0.322%           0.310%
+Tuner clock buffers, latency, skew (ns)  1,198, 1.93,     1,027, 1.65,
+                                         0.17             0.20
+Top latency, skew (ns)                   2.89, 0.28       2.38, 0.22
+Flops behind a gate (tuner)              71.3%            71.6%
+=======================================  ===============  ===============
 
 Worst paths (``scripts/worst_path.py``): tuner setup +0.817 ns from
 ``u_fir.pick_q[5]`` to ``u_fir.pair_q[34]`` (largest stage a nand3_1, 0.69 ns);
