@@ -12,14 +12,15 @@ Figures
 -------
 
 You get the figures with ``make budget-table``, which runs the flat timing of
-both levels (``make flat-timing``) and writes ``doc/budget_table.rst``. The
-table's header says how each figure is measured. In short, every figure is the
-time that the outside of the tuner takes, counted from the mean clock arrival
-at the tuner's own registers, exactly as the budgets count it. Setup figures
-come from the slow corner and hold figures from the fast one. Each level's
-parasitics come from sign-off's extraction where it exists, with maximum RC at
-the slow corner and minimum RC at the fast one, and otherwise from the router's
-one SPEF for both corners.
+both levels (``make flat-timing``), writes ``build/flat/budget_table.rst`` and
+compares it with the committed ``doc/budget_table.rst``. ``make
+budget-table-doc`` renews the committed table. The table's header says how each
+figure is measured. In short, every figure is the time that the outside of the
+tuner takes, counted from the mean clock arrival at the tuner's own registers,
+exactly as the budgets count it. Setup figures come from the slow corner and
+hold figures from the fast one. Each level's parasitics come from sign-off's
+extraction where it exists, with maximum RC at the slow corner and minimum RC
+at the fast one, and otherwise from the router's one SPEF for both corners.
 
 Rule
 ----

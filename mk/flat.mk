@@ -1,6 +1,6 @@
 # Flat timing of both levels and the tuner's port budgets
 
-HELP_TARGETS += flat-timing budget-table
+HELP_TARGETS += flat-timing budget-table budget-table-doc
 
 FLAT_BUILD ?= build/flat
 FLAT_SCRIPT := scripts/flat_timing.tcl
@@ -41,7 +41,7 @@ FLAT_ESTIMATE_SPEF := $(FLAT_BUILD)/top_$(FLAT_TOP).spef
 FLAT_TOP_LEVEL ?= ddc_top
 flat_top_spef = $(if $(filter routed,$(FLAT_TOP)),$(call flat_spef,$(FLAT_TOP_LEVEL),$(FLAT_SPEF_$(1))),$(FLAT_ESTIMATE_SPEF))
 
-.PHONY: flat-timing budget-table flat-runs
+.PHONY: flat-timing budget-table budget-table-doc flat-runs
 
 # The layouts are read as they stand and never rebuilt from here, since other flows own them.
 flat_estimate = rm -f $(FLAT_ESTIMATE_SPEF) $(FLAT_TOP_NETLIST_grt); \
@@ -96,9 +96,24 @@ flat-timing: flat-runs
 	@cat $(FLAT_BUILD)/summary.txt
 
 # Port budgets against the flat figures of the functional mode
-BUDGET_TABLE_OUT ?= doc/budget_table.rst
+# The table is written under build/ and compared with the committed copy, which only
+# budget-table-doc renews, so that a release run leaves the checkout unchanged.
+BUDGET_TABLE_OUT ?= $(FLAT_BUILD)/budget_table.rst
+BUDGET_TABLE_DOC ?= doc/budget_table.rst
 
-budget-table: flat-timing
+budget_table_write = rm -f $(BUDGET_TABLE_OUT); \
 	python3 scripts/budget_table.py --sdc constraints/ddc_tuner.func.sdc --top-sdc constraints/ddc_top.func.sdc \
 		--netlist $(FLAT_TUNER_NETLIST) --setup $(FLAT_BUILD)/func_slow.rpt --hold $(FLAT_BUILD)/func_fast.rpt \
 		--out $(BUDGET_TABLE_OUT)
+
+budget-table: flat-timing
+	@$(budget_table_write)
+	@cmp -s $(BUDGET_TABLE_OUT) $(BUDGET_TABLE_DOC) \
+		|| { echo "budget-table: FAIL, $(BUDGET_TABLE_DOC) differs from $(BUDGET_TABLE_OUT); make budget-table-doc renews it"; \
+			diff $(BUDGET_TABLE_DOC) $(BUDGET_TABLE_OUT) | head -20; exit 1; }
+	@echo "budget-table: $(BUDGET_TABLE_DOC) matches $(BUDGET_TABLE_OUT)"
+
+# Renew the committed table from a fresh flat timing
+budget-table-doc: flat-timing
+	@$(budget_table_write)
+	cp $(BUDGET_TABLE_OUT) $(BUDGET_TABLE_DOC)

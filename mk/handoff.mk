@@ -16,7 +16,7 @@ HANDOFF_TOP_BUILD := build/ddc_top
 HANDOFF_TOP_SIGNOFF := build/signoff/ddc_top
 HANDOFF_DATABASE_ddc_top ?= $(HANDOFF_TOP_BUILD)/8_route.odb
 HANDOFF_FLAT_REPORTS_DIR ?= build/flat
-HANDOFF_BUDGET_TABLE ?= doc/budget_table.rst
+HANDOFF_BUDGET_TABLE ?= $(BUDGET_TABLE_OUT)
 
 # Layout and sign-off files by level
 HANDOFF_DATABASE_ddc_tuner ?= build/ddc_tuner/8_route.odb
