@@ -16,9 +16,9 @@ BENCH_PERIOD := +period_ns=9.765625
 VERILATOR_FLAGS := --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
                    -DFUNCTIONAL --x-assign unique --x-initial unique
 
-HELP_TARGETS += bench bench-verilator latency cases cases-check
+HELP_TARGETS += bench bench-verilator bench-mutants-check latency cases cases-check
 
-.PHONY: bench bench-verilator latency cases cases-check
+.PHONY: bench bench-verilator bench-mutants-check latency cases cases-check
 
 # Every run under the simulator
 bench:
@@ -46,6 +46,10 @@ bench-verilator:
 	  if [ "$$(grep -v '^\s*$$' $$log | grep -v '^- ' | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    echo "bench: $$test $$extra pass ($$seconds s)"; else echo "bench: $$test $$extra FAIL ($$seconds s, see $$log)"; status=1; fi; \
 	done; exit $$status
+
+# Mutants of tests/cases/bench_mutants.txt, each on a copy of the RTL, which their runs must catch
+bench-mutants-check:
+	SIM=$(SIM) SRAM_MODELS=$(SRAM_MODELS) OUT=$(BENCH_DIR)/mutants tests/bench_mutants.sh
 
 # Latency of the sample bus and of the AGC loop, on the RTL
 latency:

@@ -31,7 +31,7 @@ ci-flows:
 	$(MAKE) --no-print-directory -k -j1 ci-flow-tuner ci-early-top
 
 # Own checks that need no layout
-ci-checks: model-test cases-check extra-bench-check check-floorplan-selftest check-ntaps latency supply-sources-selftest ir-stack-selftest \
+ci-checks: model-test cases-check bench-mutants-check check-floorplan-selftest check-ntaps latency supply-sources-selftest ir-stack-selftest \
 	lef-pins-selftest pin-table-place-check doc-check doc-check-selftest
 
 ci-units: unit-front unit-fir unit-fir-mutants unit-config unit-power unit-top

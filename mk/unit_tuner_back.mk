@@ -46,9 +46,10 @@ check-ntaps:
 	SIM=$(SIM) CLOCK_GATE_SRC=$(UNIT_BACK_GATE) CELL_MODEL=$(UNIT_BACK_CELL) OUT=$(UNIT_BACK_DIR)/ntaps tests/check_ntaps.sh
 
 # Tap cache mutants
-# Four mutants of the tap cache and one of the tap SRAM's address survived sign-off's draw, since
-# the bench at the top never writes into the selected set, a cache that never holds a set changes
-# no output, and its tap sets never share an SRAM address under the stuck bit. Each runs here on a
+# Four mutants of the tap cache and one of the tap SRAM's address survived sign-off's draw of
+# release 2.0, since the bench at the top never wrote into the selected set, a cache that never
+# holds a set changes no output, and its tap sets did not share an SRAM address under the stuck
+# bit until the agc run gained its limits scene. Each runs here on a
 # copy of the RTL under the unit bench, which checks the SRAM schedule, rewrites the selected set
 # and loads sets 0, 1, 2 and 31, and must fail it.
 FIR_MUTANTS_DIR := $(UNIT_BACK_DIR)/fir_mutants

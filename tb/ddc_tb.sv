@@ -44,6 +44,11 @@ module ddc_tb;
   localparam int CAL_EDGE           = 200;
   localparam int MARKERS_RESET_EDGE = 16600;
 
+  // Limits scene of the AGC run: channels 1 to 3 join LIMIT_ENABLE_LEAD edges ahead of the data,
+  // as in tests/gen_cases.py, after channel 0 has delivered alone for LIMIT_ALONE_SLOTS or more
+  localparam int LIMIT_ENABLE_LEAD = 300;
+  localparam int LIMIT_ALONE_SLOTS = 50;
+
   // Throttled link: ready in 8 of every 21 cycles, a little less than four channels need
   localparam int THROTTLE_PERIOD = 21;
   localparam int THROTTLE_READY  = 8;
@@ -779,7 +784,7 @@ module ddc_tb;
     index = 1;
     wrong = 0;
     for (int chan = 0; chan < 4; chan++)
-      foreach (predict_slot[chan][i]) begin
+      for (int i = 0; i < predict_slot[chan].size(); i++) begin
         logic [31:0] word;
         if (predict_slot[chan][i] < 0)
           word = {2'(chan), 1'b1, 29'(predict_count[chan][i])};
@@ -879,7 +884,7 @@ module ddc_tb;
       bit value [$];
       int next;
       bit state;
-      foreach (seen_slot[chan][i])
+      for (int i = 0; i < seen_slot[chan].size(); i++)
         if (seen_slot[chan][i] >= 0 && seen_slot[chan][i] <= last)
           written[seen_slot[chan][i]][chan] = 1'b1;
       if (seen_slot[chan].size() != 0 && seen_slot[chan][0] >= 0) begin
@@ -936,7 +941,7 @@ module ddc_tb;
       int shown;
       int largest;
       length = 0;
-      foreach (seen_slot[chan][i])
+      for (int i = 0; i < seen_slot[chan].size(); i++)
         if (seen_slot[chan][i] >= 0 && seen_slot[chan][i] <= horizon)
           length = i + 1;
       if (length != predict_slot[chan].size())
@@ -1004,7 +1009,7 @@ module ddc_tb;
   function automatic int markers_counting(input int chan, input int count);
     int total;
     total = 0;
-    foreach (seen_slot[chan][i])
+    for (int i = 0; i < seen_slot[chan].size(); i++)
       if (seen_slot[chan][i] < 0 && seen_count[chan][i] == count)
         total++;
     return total;
@@ -1053,6 +1058,17 @@ module ddc_tb;
       fail("throughput below four channels");
   endtask
 
+  // Channel 0 must have delivered alone for some slots before the others started
+  task automatic check_lone_start(input int slots);
+    int alone;
+    alone = 0;
+    if (got_word[0].size() != 0 && got_word[1].size() != 0)
+      alone = (got_edge[1][0] - got_edge[0][0]) / 10;
+    $display("bench: channel 0 delivered alone for %0d slots", alone);
+    if (alone < slots)
+      fail($sformatf("lone channel not exercised: channel 0 alone for %0d slots", alone));
+  endtask
+
   // Tests
   task automatic test_workload();
     start_scene("workload", 5);
@@ -1063,6 +1079,15 @@ module ddc_tb;
   task automatic test_agc();
     start_scene("agc", 5);
     finish_scene();
+
+    // FIR limits, with channel 0 alone until the others are enabled ahead of the data
+    start_scene("agc_limits", 5);
+    wait_edge(data_start - LIMIT_ENABLE_LEAD);
+    queue_segment(1);
+    wait_cfg_drained(100);
+    $display("bench: channels 1 to 3 enabled by the word taken at edge %0d", cfg_last_edge);
+    finish_scene();
+    check_lone_start(LIMIT_ALONE_SLOTS);
   endtask
 
   task automatic test_ready();

@@ -341,7 +341,87 @@ def case_agc(rng):
         scene.settle_target[channel] = targets[channel]
         scene.settle_from[channel] = settled_from(scene, channel, targets[channel])
     check_agc(scene, steps, targets)
-    return [scene]
+    return [scene, case_agc_limits(rng)]
+
+
+# Selected set of each tuner in the limits scene. Every set that differs from it in one set address
+# bit is loaded after it, so a stuck set address bit at the SRAM, either way, reads another set.
+LIMIT_SETS = (21, 10, 13, 18)
+# A fixed gain of -64 shows the FIR's limits at the output as -31360 and 31360. No gain inside the
+# output's range shows more of their bits.
+LIMIT_GAIN = -64
+
+
+def case_agc_limits(rng):
+    """FIR saturation both ways, on tap sets with loaded neighbours, with channel 0 alone at first"""
+    # The loads hold the link until about edge 450. The bench enables channels 1 to 3 300 edges
+    # ahead of the data, and channel 0 runs alone until then.
+    start = 1200
+    count = 3000
+    centres = [14.0, 33.0, 52.0, 71.0]
+    tones = [((centre + 0.4) * 1e6, 1900) for centre in centres]
+    scene = Scene("agc_limits", start, noise_tones(rng, count, tones, 20.0), start + count)
+
+    # channel 0 first, enabled on set 0 ahead of its own set; set 0 is loaded, so that a four-state
+    # simulator reads known taps
+    early = set_words(random_taps(rng, 3000))
+    words = model.packet(0, 0, early) + model.packet(0, model.REG_ENABLE, [1])
+    for offset, word in enumerate(early):
+        scene.write(0, offset, word)
+    for channel in range(4):
+        scene.write(channel, model.REG_ENABLE, 1)
+
+    # the selected set, its upper words, then every set beside it
+    for channel, tap_set in enumerate(LIMIT_SETS):
+        half = [rng.randint(20000, 32767) for _ in range(NTAPS // 2)]
+        loads = [(32 * tap_set, set_words(half + half[::-1])),
+                 (32 * tap_set + 16, set_words(random_taps(rng, 3000)))]
+        loads += [(32 * (tap_set ^ (1 << bit)), set_words(random_taps(rng, 3000))) for bit in range(5)]
+        for address, data in loads:
+            words += model.packet(channel, address, data)
+            for offset, word in enumerate(data):
+                scene.write(channel, address + offset, word)
+
+        # select the set only now, so that the first read of it follows every load
+        words += model.packet(channel, model.REG_FREQ, [mhz(centres[channel]), 0, tap_set, 0])
+        for address, value in ((model.REG_FREQ, mhz(centres[channel])), (model.REG_PHASE, 0),
+                               (model.REG_TAP_SET, tap_set), (model.REG_AVERAGING, 0)):
+            scene.write(channel, address, value)
+
+    top = []
+    for channel in range(4):
+        target, step, setting = fixed(LIMIT_GAIN)
+        top += [target, step, setting, 0]
+        scene.write("top", 4 * channel, target)
+        scene.write("top", 4 * channel + 1, step)
+        scene.write("top", 4 * channel + 2, setting)
+    words += model.packet(model.TARGET_TOP, 0, top)
+    scene.segment(words)
+
+    # channels 1 to 3 join later; their fixed gain makes their words independent of the moment
+    scene.segment(model.packet(model.TARGET_ALL, model.REG_ENABLE, [1]))
+    scene.enabled = 0xF
+    scene.build()
+
+    # every channel reaches both limits of the FIR in I and in Q, and the output shows them
+    for channel in range(4):
+        for lane in (0, 1):
+            values = [pair[lane] for pair in scene.raw[channel][start // 10:]]
+            low, high = values.count(-524288), values.count(524287)
+            if low < 5 or high < 5:
+                raise RuntimeError("agc_limits: channel %d lane %d saturates %d and %d times" % (
+                    channel, lane, low, high))
+    hidden = []
+    for limit in (-524288, 524287):
+        shown = model.requantize(limit, LIMIT_GAIN)
+        flipped = [model.to_signed(limit ^ (1 << bit), 20) for bit in range(20)]
+        hidden.append([bit for bit in range(20) if model.requantize(flipped[bit], LIMIT_GAIN) == shown])
+        if max(hidden[-1]) > 3:
+            raise RuntimeError("agc_limits: bit %d of limit %d does not reach the output" % (max(hidden[-1]), limit))
+    print("  agc_limits: limits shown as %d and %d, bits %s and %s of them hidden at the output" % (
+        model.requantize(-524288, LIMIT_GAIN), model.requantize(524287, LIMIT_GAIN), hidden[0], hidden[1]),
+        flush=True)
+    return scene
 
 
 def to_signed16(value):
