@@ -32,7 +32,7 @@ ci-flows:
 
 # Own checks that need no layout
 ci-checks: model-test cases-check bench-mutants-check check-floorplan-selftest check-ntaps latency supply-sources-selftest ir-stack-selftest \
-	lef-pins-selftest pin-table-place-check doc-check doc-check-selftest
+	lef-pins-selftest pin-table-place-check doc-check doc-check-selftest library-timing-selftest
 
 ci-units: unit-front unit-fir unit-fir-mutants unit-config unit-power unit-top
 

@@ -11,7 +11,9 @@ HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
 RUN ?=
 
 # Release
-HANDOFF_RELEASE := 2.1
+HANDOFF_RELEASE := 2.2
+# A hand-off from a checkout with uncommitted changes is a draft, and only HANDOFF_DRAFT=1 writes one
+HANDOFF_DRAFT ?=
 HANDOFF_TOP_BUILD := build/ddc_top
 HANDOFF_TOP_SIGNOFF := build/signoff/ddc_top
 HANDOFF_DATABASE_ddc_top ?= $(HANDOFF_TOP_BUILD)/8_route.odb
@@ -61,10 +63,12 @@ sdc-resolved:
 # Load check in OpenSTA
 # sdc_load runs one check and leaves in reasons what failed, out of exit (the timer's exit
 # status, a time-out included), error and warning (a line of the log with Error or Warning) and
-# figure (no setup or no hold slack). $(1) is the level, $(2) the SDC and $(3) the log.
-sdc_load = LOAD_LEVEL=$(1) LOAD_SDC=$(2) \
+# figure (no setup or no hold slack). $(1) is the level, $(2) the SDC, $(3) the log and $(4) the
+# corner, slow or fast.
+sdc_load = LOAD_LEVEL=$(1) LOAD_SDC=$(2) LOAD_CORNER=$(4) \
 	LOAD_TUNER_NETLIST=$(HANDOFF_NETLIST_ddc_tuner) LOAD_TOP_NETLIST=$(HANDOFF_NETLIST_ddc_top) \
-	LOAD_TUNER_SPEF=$(HANDOFF_SPEF_ddc_tuner_slow) LOAD_TOP_SPEF=$(HANDOFF_SPEF_ddc_top_slow) \
+	LOAD_TUNER_SPEF=$$(test $(4) = fast && echo $(HANDOFF_SPEF_ddc_tuner_fast) || echo $(HANDOFF_SPEF_ddc_tuner_slow)) \
+	LOAD_TOP_SPEF=$$(test $(4) = fast && echo $(HANDOFF_SPEF_ddc_top_fast) || echo $(HANDOFF_SPEF_ddc_top_slow)) \
 	timeout $(SDC_LOAD_TIMEOUT_S) sta -no_splash -threads $(SDC_LOAD_THREADS) -exit $(SDC_LOAD_SCRIPT) > $(3) 2>&1; \
 	status=$$?; reasons=""; \
 	test $$status = 0 || reasons="exit"; \
@@ -75,28 +79,32 @@ sdc_load = LOAD_LEVEL=$(1) LOAD_SDC=$(2) \
 	test -n "$$setup" -a -n "$$hold" || reasons="$$reasons figure"; \
 	reasons=$$(echo $$reasons)
 
-# Check every resolved SDC and keep an excerpt of each log
+# Check every resolved SDC at both corners and keep an excerpt of each log
+# The fast corner decides hold. The hand-off holds no typical SPEF, so the typical
+# corner is timed by make library-timing only.
+SDC_LOAD_CORNERS := slow fast
 sdc-load-check: sdc-resolved
 	@mkdir -p $(dir $(SDC_LOAD_REPORT))
 	@{ echo "Load check of the resolved constraints in OpenSTA $$(sta -version)"; \
-		echo "Corner slow_1p08V_125C, with the kit's own cell and SRAM libraries"; \
+		echo "Corners slow_1p08V_125C and fast_1p32V_m40C, with the kit's own cell and SRAM libraries"; \
 		echo "A run fails on a non-zero exit, on a log line with Error or Warning, or without both figures."; \
 	} > $(SDC_LOAD_REPORT).partial
-	@failures=0; \
-	for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do \
-		log=$(SDC_LOGS)/sdc_load_$${level}_$$mode.log; \
-		$(call sdc_load,$$level,$(SDC_DIR)/$$level.$$mode.sdc,$$log); \
-		{ echo; echo "== $$level $$mode, $$(grep -c -E 'Error|Warning' $$log) lines with Error or Warning"; \
+	@failures=0; count=0; \
+	for corner in $(SDC_LOAD_CORNERS); do for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do \
+		count=$$((count + 1)); \
+		log=$(SDC_LOGS)/sdc_load_$${level}_$${mode}_$$corner.log; \
+		$(call sdc_load,$$level,$(SDC_DIR)/$$level.$$mode.sdc,$$log,$$corner); \
+		{ echo; echo "== $$level $$mode $$corner, $$(grep -c -E 'Error|Warning' $$log) lines with Error or Warning"; \
 			grep -E '^(sdc_load:|tns|wns|worst slack)|Error|Warning' $$log; } >> $(SDC_LOAD_REPORT).partial; \
 		if [ -z "$$reasons" ]; then \
-			echo "sdc_load: $$level $$mode setup slack $$setup ns, hold slack $$hold ns"; \
+			echo "sdc_load: $$level $$mode $$corner setup slack $$setup ns, hold slack $$hold ns"; \
 		else \
-			echo "sdc_load: FAIL $$level $$mode: $$reasons, log in $$log"; \
+			echo "sdc_load: FAIL $$level $$mode $$corner: $$reasons, log in $$log"; \
 			grep -m 5 -E 'Error|Warning' $$log; \
 			failures=$$((failures + 1)); \
 		fi; \
-	done; done; \
-	if [ $$failures != 0 ]; then echo "sdc_load: $$failures of 4 checks failed"; exit 1; fi
+	done; done; done; \
+	if [ $$failures != 0 ]; then echo "sdc_load: $$failures of $$count checks failed"; exit 1; fi
 	@mv $(SDC_LOAD_REPORT).partial $(SDC_LOAD_REPORT)
 	@echo "sdc_load: wrote $(SDC_LOAD_REPORT)"
 
@@ -111,7 +119,7 @@ sdc-load-selftest:
 		count=$$((count + 1)); \
 		sdc=$$(echo $$sdc); expected=$$(echo $$expected); \
 		log=$(SDC_BUILD)/cases/$${sdc%.sdc}.log; \
-		$(call sdc_load,ddc_tuner,$(SDC_LOAD_CASES)/$$sdc,$$log); \
+		$(call sdc_load,ddc_tuner,$(SDC_LOAD_CASES)/$$sdc,$$log,slow); \
 		got=$${reasons:-none}; \
 		if [ "$$got" = "$$expected" ]; then \
 			echo "selftest: ok   $$sdc: $$got"; \
@@ -150,7 +158,9 @@ HANDOFF_FILES := \
 	$(HANDOFF_BUDGET_TABLE):reports/budget_table.rst \
 	doc/rebudget.rst:reports/rebudget.rst \
 	$(foreach report,$(HANDOFF_FLAT_REPORTS),$(report):reports/$(notdir $(report))) \
-	$(HANDOFF_FLAT_REPORTS_DIR)/summary.txt:reports/summary.txt
+	$(HANDOFF_FLAT_REPORTS_DIR)/summary.txt:reports/summary.txt \
+	build/library-timing/library_timing.rst:reports/library_timing.rst \
+	build/library-timing/summary.txt:reports/library_timing.txt
 
 # Steps before collecting
 # The views are built by their own targets, which restart nothing that sign-off checked, and the
@@ -218,5 +228,6 @@ handoff-collect:
 	$(MAKE) --no-print-directory library-compare LIBCMP_HANDOFF=$(HANDOFF) LIBCMP_BUILD=$(HANDOFF_LIBCMP) \
 		&& cp $(HANDOFF_LIBCMP)/compare.txt $(HANDOFF)/reports/library_compare.txt || status=1; \
 	if [ $$status != 0 ]; then echo "handoff: FAIL, $(HANDOFF) is incomplete and has no manifest"; exit 1; fi
-	$(HANDOFF_PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --run $(RUN) --release $(HANDOFF_RELEASE)
+	$(HANDOFF_PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --run $(RUN) --release $(HANDOFF_RELEASE) \
+		$(if $(filter 1,$(HANDOFF_DRAFT)),--draft)
 	@echo "handoff: PASS, release $(HANDOFF_RELEASE), run $(RUN) in $(HANDOFF)"

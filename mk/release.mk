@@ -18,7 +18,7 @@ signoff:
 
 # The project's own checks on the built layouts
 own-checks: scan-shift-tuner scan-shift-top xcheck-rtl xcheck-tuner xcheck-top latency latency-netlist \
-	flat-timing budget-table clock-report ir-stack supply-sources-check
+	flat-timing budget-table library-timing clock-report ir-stack supply-sources-check
 	$(MAKE) --no-print-directory check-floorplan-tuner FLOORPLAN_TUNER_DEF=build/ddc_tuner/5_stitch.def \
 		FLOORPLAN_OPTIONS=--chains
 	$(MAKE) --no-print-directory check-floorplan-top FLOORPLAN_TOP_DEF=build/ddc_top/5_stitch.def \

@@ -62,9 +62,10 @@ set top_tree [expr {$top_stage ne "placed"}]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cell_dir [expr {[info exists ::env(FLAT_CELL_LIBS)] && $::env(FLAT_CELL_LIBS) ne "" ?
     $::env(FLAT_CELL_LIBS) : "$kit/sg13g2_stdcell/lib"}]
-set corner_names {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
+set corner_names {slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}}
 if {![dict exists $corner_names $corner]} {
-    error "flat: FLAT_CORNER must be slow or fast, not $corner"
+    error "flat: FLAT_CORNER must be slow, typ or fast, not $corner"
 }
 lassign [dict get $corner_names $corner] cell_corner sram_corner
 set libraries [list \

@@ -25,6 +25,10 @@ RELEASES = {
     "2.1": ("Both levels are rebuilt from the RTL of release 2.0 with the tuner's channel FIR "
             "made smaller, so the tuner's cells fill its core to the specification's starting "
             "utilization. Outlines, pins and the tuners' places are those of release 1.1."),
+    "2.2": ("The RTL and the tuner's layout are those of release 2.1. The top is routed again with "
+            "more hold margin, so that it times at or above zero under the kit's own cell library "
+            "revision as well as under the one that sign-off reads, at every corner. Outlines, pins "
+            "and the tuners' places are those of release 1.1."),
 }
 
 
@@ -47,6 +51,9 @@ def contents(release):
         "reports/summary.txt": "Flat timing figures of both modes",
         "reports/sdc_load.txt": "Load check of the resolved constraints in OpenSTA, excerpt",
         "reports/library_compare.txt": "Top's worst setup paths under the platform's and the kit's cell library",
+        "reports/library_timing.rst": "Worst slack of both levels and the flat design under both cell library "
+                                      "revisions, by corner and mode",
+        "reports/library_timing.txt": "Summary of the library timing with the worst path of each level",
     }
     for corner in ("slow", "typ", "fast"):
         files[f"lib/ddc_tuner_{corner}.lib"] = f"Tuner timing model with the arcs of both modes, {CORNERS[corner]}"
@@ -58,7 +65,9 @@ def contents(release):
             files[f"sdc/{level}.{mode}.sdc"] = (f"Resolved constraints of the {name}, {mode_text}, "
                                                "port budgets on a reference pin of the clock tree")
             files[f"logs/sdc_{level}_{mode}.log"] = f"Log of the resolved constraints of the {name}, {mode_text}"
-            files[f"logs/sdc_load_{level}_{mode}.log"] = f"Log of the load check of the {name}, {mode_text}"
+            for corner in ("slow", "fast"):
+                files[f"logs/sdc_load_{level}_{mode}_{corner}.log"] = (f"Log of the load check of the {name}, "
+                                                                      f"{mode_text}, {CORNERS[corner]}")
             for corner in ("slow", "typ", "fast"):
                 files[f"lib/{level}_{mode}_{corner}.lib"] = (f"Timing model of the {name}, {mode_text}, "
                                                              f"{CORNERS[corner]}")
@@ -71,7 +80,7 @@ def contents(release):
     return files
 
 
-def commit():
+def commit(draft):
     def git(*words):
         try:
             result = subprocess.run(["git", *words], cwd=ROOT, capture_output=True, text=True, check=True)
@@ -82,7 +91,15 @@ def commit():
     head = git("rev-parse", "HEAD").strip()
     if not head:
         fail("git rev-parse HEAD gave no commit")
-    return head + (" plus uncommitted changes" if git("status", "--porcelain").strip() else "")
+    changed = git("status", "--porcelain").strip()
+    if changed:
+        for line in changed.splitlines():
+            print(f"manifest: uncommitted: {line}", file=sys.stderr)
+        if not draft:
+            fail("the checkout has uncommitted changes, so the hand-off names no commit; commit them, "
+                 "or set HANDOFF_DRAFT=1 for a draft")
+        return head + " plus uncommitted changes (draft)"
+    return head
 
 
 def digest(path):
@@ -108,6 +125,7 @@ def main():
     parser.add_argument("--handoff", default="build/handoff")
     parser.add_argument("--run", required=True, help="name of the run that made the hand-off")
     parser.add_argument("--release", required=True, choices=sorted(RELEASES), help="release of the top")
+    parser.add_argument("--draft", action="store_true", help="accept uncommitted changes and say so")
     args = parser.parse_args()
     if not args.run.strip():
         fail("--run is empty")
@@ -147,7 +165,7 @@ def main():
             "four times in the top (u_tuner0 to u_tuner3).", RELEASES[args.release], "",
             f":Release: {args.release}",
             f":Run: {args.run}",
-            f":Commit: {commit()}",
+            f":Commit: {commit(args.draft)}",
             f":Files: {len(found)}, {total} bytes", ""]
     text += table(rows)
     target = folder / MANIFEST

@@ -18,19 +18,25 @@ if {$level ni {ddc_tuner ddc_top}} {
     error "sdc_load: LOAD_LEVEL must be ddc_tuner or ddc_top, not $level"
 }
 
-# Read the kit's own libraries of the slow corner
-# The kit has no SRAM view at -40 C, so the check times the slow corner only.
+# Read the kit's own libraries of one corner
+# The kit ships its SRAM views at -55 C for the fast corner, so they stand in at -40 C.
+set corner [expr {[info exists ::env(LOAD_CORNER)] ? $::env(LOAD_CORNER) : "slow"}]
+set corner_names {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
+if {![dict exists $corner_names $corner]} {
+    error "sdc_load: LOAD_CORNER must be slow or fast, not $corner"
+}
+lassign [dict get $corner_names $corner] cell_corner sram_corner
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set libraries [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib]
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_$sram_corner.lib]
 if {$level eq "ddc_top"} {
-    lappend libraries $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+    lappend libraries $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_corner.lib
 }
 foreach library $libraries {
     read_liberty [input_file $library]
 }
-load_log "read [llength $libraries] libraries of the slow_1p08V_125C corner"
+load_log "read [llength $libraries] libraries of the $cell_corner corner"
 
 # Link the final netlists
 set netlists [list [input_file $::env(LOAD_TUNER_NETLIST)]]
