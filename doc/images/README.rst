@@ -9,11 +9,11 @@ were written at its commit (``d67ea7e``) by targets that left main with the ECO:
 dark red marks a cell that the 1.0 layout lacks, light blue the others, and grey
 the tuners and FIFO SRAMs.
 
-==========================  =====================================  ==================
-Picture                     Stage                                  Run
-==========================  =====================================  ==================
-``ddc_top_route.png``       routed top of 2.0, final DEF           ``power_2``
-``ddc_tuner_route.png``     routed tuner of 2.0, final DEF         ``power_2``
-``ddc_top_eco_route.png``   routed changed top of 1.1, final DEF   ``release_3``
-``ddc_top_eco_cells.png``   the 1.1 ECO's 655 new cells            ``release_3``
-==========================  =====================================  ==================
+==========================  ========================================  ==================
+Picture                     Stage                                     Run
+==========================  ========================================  ==================
+``ddc_top_route.png``       routed top of 2.2, final DEF              ``top_hold_1``
+``ddc_tuner_route.png``     routed tuner of 2.1 and 2.2, final DEF    ``top_hold_1``
+``ddc_top_eco_route.png``   routed changed top of 1.1, final DEF      ``release_3``
+``ddc_top_eco_cells.png``   the 1.1 ECO's 655 new cells               ``release_3``
+==========================  ========================================  ==================

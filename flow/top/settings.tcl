@@ -126,12 +126,15 @@ set fifo_srams {u_fifo0.u_fifo_ram.u_sram u_fifo1.u_fifo_ram.u_sram u_fifo2.u_fi
 set fifo_read_clock B_CLK
 set fifo_read_outputs B_DOUT*
 set fifo_clock_ahead 0.05
-# The FIFO inputs ask up to 0.92 ns of hold at the slow corner and 0.36 ns at the fast one, and
-# estimates before routing fall short of extracted wires, so hold is repaired with 0.1 ns to spare.
-set hold_margin 0.1
-# The tree left the requantizer's multiplier with 0.25 ns of setup slack at the slow corner, and
-# the routed wires took 0.05 ns more, so setup repair keeps 0.5 ns in hand.
-set setup_margin 0.5
+# The FIFO inputs ask up to 0.92 ns of hold at the slow corner and 0.36 ns at the fast one. The
+# kit's own cell libraries, a later revision than the one that sign-off reads, have fast cells up
+# to 0.1 ns quicker on the top's short paths: with 0.1 ns to spare at repair, sign-off read
+# +0.048 ns and the kit -0.004 ns; with 0.2 ns, +0.126 ns and +0.031 ns.
+set hold_margin 0.25
+# Global routing estimated a decoder-to-AGC path at +1.02 ns that sign-off's extraction put at
+# +0.38 ns, through two small buffers on long wires, and the kit's slow cells take 0.4 ns more on
+# it. Setup repair therefore keeps 1.0 ns in hand.
+set setup_margin 1.0
 # A configuration register at the spine's east end reached the AGC loops at its centre through one
 # sg13g2_inv_1 on a 158 fF wire (0.77 ns, 0.99 ns of slew), which repair left alone because the
 # path met its margin on estimated wires. Wires longer than this get buffers.
