@@ -36,7 +36,9 @@ area_1             synthesis        n/a             n/a        n/a          n/a 
 rebuild_6          both PASS        +0.380          0          +0.040       0         0       2.0 from its commit
 area_2             synthesis        n/a             n/a        n/a          n/a       n/a     403,513 (2.1)
 release_5          both PASS        +0.700          0          +0.048       0         0       clean rebuild
+bench_mutants_2    bench, mutants   n/a             n/a        n/a          n/a       n/a     main bench alone
 top_hold_1         top timing       +0.705          0          +0.203       0         n/a     see record
+rebuild_7          both PASS        +0.700          0          +0.048       0         0       2.1 from its commit
 =================  ===============  ==============  =========  ===========  ========  ======  ====================
 
 Areas are cell areas without fillers, except where marked. Hold at placement
