@@ -1,19 +1,19 @@
 name,figure,value
 ddc_top,bench_cycles,11700
 ddc_top,bench_cycles_per_sample,10
-ddc_top,cell_area_um2,201994
+ddc_top,cell_area_um2,219998
 ddc_top,core_area_um2,1.06674e+06
 ddc_top,die_area_um2,5.1036e+06
 ddc_top,excepted_endpoints,3358
 ddc_top,exceptions,8
-ddc_top,hold_slack_ns,0.047648
+ddc_top,hold_slack_ns,0.202606
 ddc_top,max_delays_ns,16.9
 ddc_top,period_ns,9.76562
-ddc_top,power_mw,89.3776
-ddc_top,setup_slack_ns,0.699939
+ddc_top,power_mw,89.5406
+ddc_top,setup_slack_ns,0.705814
 ddc_top,synth_cells,7367
 ddc_top,timed_endpoints,11179
-ddc_top,wire_length_um,1.13282e+06
+ddc_top,wire_length_um,1.15185e+06
 ddc_tuner,bench_cycles,11700
 ddc_tuner,bench_cycles_per_sample,10
 ddc_tuner,cell_area_um2,432263
