@@ -7,20 +7,36 @@ reset, one supply pair fed at the block's edges and a keep-out on its west edge
 that holds the chip's process monitor. The LEF in the hand-off is the reference
 for every coordinate, and the Liberty models for every timing figure. The
 figures below name the run that made them, and the run records are in
-``runs/``. Release 2.1 is run ``release_5``, release 2.0 run ``release_4``,
-release 1.1 run ``release_3`` and release 1.0 run ``release_2``.
+``runs/``. Release 2.2 is run ``release_6``, release 2.1 run ``release_5``,
+release 2.0 run ``release_4``, release 1.1 run ``release_3`` and release 1.0
+run ``release_2``.
 
-Release 2.1 changes nothing at the block's pins: its outline, pins, supply
-pins, keep-out and the tuners' places are those of 1.1, and ``make handoff``
-checks them against tables of 1.1 (``reports/pin_table.txt``). The function is
-that of 1.1 and 2.0. Inside the tuners the channel FIR is smaller, and at the
-top the layout buffers its long spine wires. What changes for you is in the
-views: the block draws 89.38 mW on the workload at the typical corner, against
-92.90 mW in 2.0 (see "Supplies"), its clock insertion delay is about 0.5 ns
-shorter (see "Clock and reset"), every Liberty, netlist, SPEF and constraint
-file of the hand-off is new, and the top stays positive in a timer that reads
-the kit's own revision of the cell library (see "Cell library revisions").
-Each scan chain is 1,987 or 1,988 flip-flops long (see "Scan").
+Release 2.2 changes nothing at the block's pins or in its function: the RTL,
+the constraints, the outline, pins, supply pins, keep-out, the tuners' places
+and the tuner's layout are those of 2.1, and ``make handoff`` checks the pins
+and places against tables of 1.1 (``reports/pin_table.txt``). The top's layout
+is new. Its repair keeps 0.25 ns of hold margin and 1.0 ns of setup margin,
+so that the block's timing stays at or above zero under the kit's own revision
+of the cell library as well as under the revision that sign-off reads, at
+every corner and in both modes. What changes for you:
+
+* Every file of the hand-off for the top level is new: GDS, LEF, Liberty,
+  netlist, SPEF and the resolved constraints. The tuner's netlist, LEF and
+  Liberty are byte for byte those of 2.1, and its GDS and SPEF differ from
+  2.1's only in their date stamps (run ``release_6`` against the rebuild of
+  2.1 in run ``rebuild_7``).
+* The top holds 1,995 hold buffers (2.1: 230). The block draws 89.54 mW on
+  the workload at the typical corner, 0.16 mW more than 2.1 (see "Supplies").
+  The top's LEF differs from 2.1's only in its pins' antenna areas.
+* The clock insertion delay of the block's Liberty is within 2 ps of 2.1's
+  (see "Clock and reset").
+* If your timer reads the kit's own cell library revision, the block now has
+  no negative slack under it: 2.1 read -0.004 ns of hold at the top there. The
+  hand-off's load check reads that revision at the slow and the fast corner,
+  and ``reports/library_timing.rst`` gives both revisions at every corner and
+  mode (see "Cell library revisions").
+
+Each scan chain is 1,987 or 1,988 flip-flops long, as in 2.1 (see "Scan").
 
 Clock and reset
 ---------------
@@ -30,15 +46,15 @@ Clock and reset
 Balance your clock tree to the block's ``clk`` pin with the insertion delay of
 the block's Liberty model, which runs from the pin to the block's registers
 (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``ddc_top_MODE_CORNER.lib``,
-at a sharp edge, run ``release_5``). The tuners' clock trees are shallower in
-2.1, so the block's latest register is about 0.5 ns earlier than in 2.0:
+at a sharp edge, run ``release_6``). The hold buffers of 2.2 sit on data
+paths, not on the clock, so the figures are within 2 ps of 2.1's:
 
 ==========================  ==================  ==================  ==================
-Corner                      Earliest (ns)       Latest (ns)         Latest in 2.0 (ns)
+Corner                      Earliest (ns)       Latest (ns)         Latest in 2.1 (ns)
 ==========================  ==================  ==================  ==================
-slow, 1.08 V, 125 C         1.832               2.330               2.880
-typical, 1.20 V, 25 C       1.157               1.478               1.825
-fast, 1.32 V, -40 C         0.769               0.985               1.205
+slow, 1.08 V, 125 C         1.833               2.332               2.330
+typical, 1.20 V, 25 C       1.157               1.479               1.478
+fast, 1.32 V, -40 C         0.769               0.986               0.985
 ==========================  ==================  ==================  ==================
 
 The port budgets count from the mean clock arrival at the block's registers.
@@ -62,11 +78,9 @@ An input figure is the latest arrival after the clock edge (the minimum is 0),
 and an output figure is the time that your capture takes after the block's
 pin. The constraints in the hand-off's ``sdc/`` hold these budgets resolved to
 plain SDC, and load in a timer with only the kit, the netlists and the
-parasitics (``reports/sdc_load.txt``, run ``release_5``). That check reads the
-kit's own revision of the cell library, and in ``func`` it gives the top
-+0.305 ns of setup slack where sign-off gives +0.700 ns, and -0.004 ns of
-hold slack at the slow corner where sign-off gives +0.100 ns (see "Cell library
-revisions").
+parasitics (``reports/sdc_load.txt``, run ``release_6``). That check reads the
+kit's own revision of the cell library, at the slow and at the fast corner
+(see "Cell library revisions").
 
 ``rst_n`` can be asserted at any time and is released through a synchronizer,
 so keep ``clk`` running while it is low, and keep it low for at least 2 clock
@@ -77,18 +91,61 @@ Cell library revisions
 ----------------------
 
 Sign-off times the cells with the Liberty of the OpenROAD platform (revision
-0.1.3 of ``sg13g2_stdcell``), and the load check with the kit's own (revision
-0.1.4). ``reports/library_compare.txt`` in the hand-off times the top's worst
-``func`` setup paths at the slow corner under both, from the hand-off's own
-netlists, parasitics and constraints (``make library-compare``):
+0.1.3 of ``sg13g2_stdcell``), and the hand-off's load check with the kit's own
+(revision 0.1.4). ``make library-timing`` times the tuner, the top (with the
+tuner's model written under the same revision and corner) and the flat design
+under both revisions, at the three corners and in both modes, each from
+sign-off's extraction of the layout. The hand-off holds its table as
+``reports/library_timing.rst`` and the worst path of each level and revision
+in ``reports/library_timing.txt``. In release 2.2, slack in ns (run
+``release_6``):
 
-=======  ==================  ==================  ===========================================
-Release  Platform (0.1.3)    Kit (0.1.4)         Worst path under the kit
-=======  ==================  ==================  ===========================================
-1.1      +0.573 ns           +0.185 ns           ``u_decoder`` AGC step to ``u_agc3.level_q``
-2.0      +0.380 ns           -0.092 ns           ``u_requant`` mantissa to ``mult_i_q[24]``
-2.1      +0.700 ns           +0.305 ns           ``u_decoder`` AGC step to ``u_agc2.level_q``
-=======  ==================  ==================  ===========================================
+=========  ======  =====  ==============  =============  =========  ========
+Level      Corner  Mode   platform setup  platform hold  kit setup  kit hold
+=========  ======  =====  ==============  =============  =========  ========
+ddc_tuner  slow    func   +0.817          +0.228         +0.401     +0.201
+ddc_tuner  slow    shift  +16.027         +0.228         +15.989    +0.201
+ddc_tuner  typ     func   +2.094          +0.139         +2.051     +0.117
+ddc_tuner  typ     shift  +16.712         +0.139         +16.682    +0.117
+ddc_tuner  fast    func   +2.356          +0.085         +2.347     +0.070
+ddc_tuner  fast    shift  +17.089         +0.085         +17.067    +0.070
+ddc_top    slow    func   +0.705          +0.524         +0.420     +0.415
+ddc_top    slow    shift  +3.927          +0.523         +3.842     +0.415
+ddc_top    typ     func   +2.731          +0.359         +2.589     +0.267
+ddc_top    typ     shift  +7.082          +0.359         +7.019     +0.267
+ddc_top    fast    func   +3.237          +0.203         +3.128     +0.134
+ddc_top    fast    shift  +8.878          +0.203         +8.831     +0.134
+flat       slow    func   +0.705          +0.228         +0.401     +0.201
+flat       slow    shift  +2.659          +0.228         +2.589     +0.201
+flat       typ     func   +2.731          +0.139         +2.589     +0.117
+flat       typ     shift  +6.296          +0.139         +6.245     +0.117
+flat       fast    func   +3.237          +0.085         +3.128     +0.070
+flat       fast    shift  +8.369          +0.085         +8.331     +0.070
+=========  ======  =====  ==============  =============  =========  ========
+
+Each figure is the timer's worst slack over every timed path of that level,
+corner and mode, the ports' paths included. The same target on release 2.1's
+layout (the build of run ``rebuild_7``, timed in run ``release_6``) differs
+only at the top and in the flat design:
+
+=============================  ============  ============  ============  ============
+Worst slack (ns)               2.1 platform  2.1 kit       2.2 platform  2.2 kit
+=============================  ============  ============  ============  ============
+Tuner setup / hold             +0.817        +0.401        +0.817        +0.401
+                               / +0.085      / +0.070      / +0.085      / +0.070
+Top setup / hold               +0.699        +0.304        +0.705        +0.420
+                               / +0.048      / -0.004      / +0.203      / +0.134
+Flat setup / hold              +0.699        +0.304        +0.705        +0.401
+                               / +0.048      / -0.004      / +0.085      / +0.070
+Figures below zero             0 of 36       8 of 36       0 of 36       0 of 36
+=============================  ============  ============  ============  ============
+
+In 2.1 the kit's revision left the top -0.004 ns of hold at the slow and fast
+corners, from ``u_requant.lost_q[20]`` to a FIFO SRAM's data input. In 2.2 the
+top's worst hold under the kit is +0.134 ns at the fast corner, from
+``scan_in[7]`` to ``u_decoder.wr_addr_q[5]``, and the design's least hold
+margin lies inside the tuners: +0.070 ns from ``u_fir.ram_wdata[12]`` to the
+tap SRAM.
 
 Both revisions describe the same cells. Area, pins, functions and timing arcs
 are equal in all 84 cells, and the delay, transition and constraint tables
@@ -97,15 +154,25 @@ as a range in place of one value, with the upper end a median 9% above the
 platform's value (up to 65% for the clock gate's ``GATE`` pin). A timer takes
 the upper end on late paths and the lower end on early ones. On the top's
 worst paths each data stage then drives 1 to 1.4 fF more and takes about 5%
-longer: ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1`` and ``sg13g2_o21ai_1`` lose 15 to
-19 ps a stage, and a path of 40 stages loses 0.39 to 0.47 ns, less about 0.1 ns
-of clock reconvergence credit. The SRAM libraries are the kit's in both runs.
+longer, and the kit's fast cells are quicker on short paths. The SRAM
+libraries are the kit's in both runs. ``reports/library_compare.txt`` in the
+hand-off times the top's worst ``func`` setup paths at the slow corner under
+both revisions from the hand-off's own netlists, parasitics and constraints
+(``make library-compare``):
+
+=======  ==================  ==================  ===========================================
+Release  Platform (0.1.3)    Kit (0.1.4)         Worst path under the kit
+=======  ==================  ==================  ===========================================
+1.1      +0.573 ns           +0.185 ns           ``u_decoder`` AGC step to ``u_agc3.level_q``
+2.0      +0.380 ns           -0.092 ns           ``u_requant`` mantissa to ``mult_i_q[24]``
+2.1      +0.700 ns           +0.305 ns           ``u_decoder`` AGC step to ``u_agc2.level_q``
+2.2      +0.706 ns           +0.401 ns           the tuners' FIR, ``pick_q[5]`` to ``pair_q[34]``
+=======  ==================  ==================  ===========================================
 
 If your flow reads the kit's revision, expect the block's setup slack about
-0.4 ns below the figures of this document. Hold was compared at the slow
-corner only, by the load check; the fast corner under the kit's revision was
-not timed, and its lower capacitances make early paths faster. Release 2.1 keeps the top positive under both revisions with margin in
-the layout; the constraints are those of 2.0.
+0.3 ns below sign-off's and its hold slack at the fast corner about 0.07 ns
+below, with every figure still at or above zero. The constraints are those of
+2.0 and 2.1; the margin is in the layout.
 
 Supplies
 --------
@@ -127,21 +194,21 @@ south, north   TopMetal1   VDD 2,     the ends of the strap pair in the channel
 The block's sign-off feeds the grid at those points alone. The specification's
 static IR-drop limit is 3% per rail, shared between the levels: the tuner keeps
 2.0% and the top 1.0%, both counted from these pins. Measured at the typical
-corner with 89.38 mW, the top of release 2.1 drops 0.211% on VDD, and the
-sum with a tuner's own drop is at most 0.310% (run ``release_5``; the supply entry
-is derived in record ``top_ir_1``).
+corner with 89.54 mW, the top of release 2.2 drops 0.218% on VDD (2.1:
+0.211%), and the sum with a tuner's own drop is at most 0.310% (run
+``release_6``; the supply entry is derived in record ``top_ir_1``).
 
 Power on the workload case at the typical corner in ``func`` (sign-off's
 ``power_mw``, with the SDCs' loads and drivers and each tuner at its own run's
 figure):
 
-==================  ==============  ==============  ==============
-Level               Release 1.1     Release 2.0     Release 2.1
-==================  ==============  ==============  ==============
-each tuner          25.99 mW        21.35 mW        20.41 mW
-top's own cells     8.90 mW         7.51 mW         7.73 mW
-block               112.86 mW       92.90 mW        89.38 mW
-==================  ==============  ==============  ==============
+==================  ==============  ==============  ==============  ==============
+Level               Release 1.1     Release 2.0     Release 2.1     Release 2.2
+==================  ==============  ==============  ==============  ==============
+each tuner          25.99 mW        21.35 mW        20.41 mW        20.41 mW
+top's own cells     8.90 mW         7.51 mW         7.73 mW         7.89 mW
+block               112.86 mW       92.90 mW        89.38 mW        89.54 mW
+==================  ==============  ==============  ==============  ==============
 
 The drop of your ring and grid up to the block's edge comes on top of the IR
 figures, so keep it within what is left of the 3%.
@@ -262,8 +329,8 @@ then a lockup latch (``scan_lockup_k``, open while ``clk`` is low), then chain
 k mod 2 of tuner k / 2, and leaves that tuner's ``scan_out`` for the block's
 pin. The 64 count registers of the loss marker are placed and stitched like
 every other flip-flop since release 2.0. The tuner's chains are 32 flip-flops
-shorter in 2.1, because its FIR has fewer registers (run ``release_5``, shift
-simulation of every chain):
+shorter since 2.1, because its FIR has fewer registers (run ``release_6``,
+shift simulation of every chain):
 
 =========  ===================  ===============  =============  ==============
 Chain      Through              Top flip-flops   Tuner chain    Length
@@ -285,10 +352,12 @@ Hand-off views
 ``make handoff RUN=NAME`` collects the views of the routed and signed-off
 levels in ``build/handoff/``, with ``MANIFEST.rst``, which names every file,
 its size and checksum, the release, the run and the commit. The release that
-it names is the one that ``HANDOFF_RELEASE`` in ``mk/handoff.mk`` sets (2.1 in
-run ``release_5``). ``reports/pin_table.txt`` in it shows both abstracts' sizes
-and every pin shape, and the tuners' places, equal to 1.1's. Releases 2.0, 1.1
-and 1.0 are rebuilt from their commits with ``make rebuild-release``.
+it names is the one that ``HANDOFF_RELEASE`` in ``mk/handoff.mk`` sets (2.2 in
+run ``release_6``), and it names a commit only for a checkout without changes;
+from one with changes, ``HANDOFF_DRAFT=1`` writes a manifest marked as a
+draft. ``reports/pin_table.txt`` in it shows both abstracts' sizes
+and every pin shape, and the tuners' places, equal to 1.1's. Releases 2.1, 2.0,
+1.1 and 1.0 are rebuilt from their commits with ``make rebuild-release``.
 
 =================  ====================================================================
 Folder             Content
@@ -308,16 +377,19 @@ Folder             Content
 ``constraints/``   the tuner's partition constraints with its budgets, as sign-off
                    reads them
 ``reports/``       the tuner's port budget table and rebudget record, the flat timing
-                   reports of both modes and corners, the load check of ``sdc/``,
-                   and the top's worst paths under both cell library revisions
+                   reports of both modes and corners, the load check of ``sdc/`` at
+                   the slow and fast corners, the timing of both levels and the flat
+                   design under both cell library revisions, and the top's worst
+                   paths under both
 ``logs/``          the logs of the constraint writer and the load check
 =================  ====================================================================
 
 For a flat timing run of the chip, read the top's netlist with the tuner's
 netlist in all four instances, and each level's SPEF, the tuner's once for each
-instance path. Flat timing of both levels in ``func`` gives +0.699 ns
-of setup and +0.048 ns of hold slack, and every tuner port lies inside its
-budgets, which release 2.1 left as they were (run ``release_5``).
+instance path. Flat timing of both levels in ``func`` gives +0.705 ns
+of setup and +0.085 ns of hold slack (inside the tuners; +0.209 ns across
+their ports), and every tuner port lies inside its budgets, which release 2.2
+left as they were (run ``release_6``).
 
 What sign-off did not check
 ---------------------------
@@ -329,8 +401,8 @@ What sign-off did not check
   without cell delays.
 * The equivalence of RTL and netlist is a full proof only in part: 249 of the
   tuner's 10,891 compare points (the FIR's multiply and accumulate among them)
-  rest on 20,000 random cycles in run ``release_5``, and part of the top's (the
-  requantizer's multiplier) did in 1.1.
+  rest on 20,000 random cycles in run ``release_6``, and 46 of the top's 6,572
+  (the requantizer's multiplier).
 * Static IR drop only: no dynamic drop and no current density.
 * Each tuner's drop at the top counts at one point of the instance.
 

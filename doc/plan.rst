@@ -961,3 +961,29 @@ gate). The top's layout now buffers every wire longer than 500 um, which took
 its setup slack from +0.394 to +0.700 ns. Under the kit's revision it reads
 +0.305 ns, so the top stays positive under both revisions with no change to
 the constraints.
+
+Release 2.2: hold under both cell library revisions
+---------------------------------------------------
+
+Release 2.2 keeps the RTL, the constraints, the tuner's layout and the top's
+floorplan of 2.1. It times both levels and the flat design under both cell
+library revisions, at the slow, typical and fast corners and in both modes
+(``make library-timing``, 72 figures, each from sign-off's extraction of the
+layout). In 2.1 eight of them were below zero, all hold at the top or across
+it under the kit's revision, -0.004 ns at worst: the FIFO SRAMs' data inputs
+ask 0.38 ns of hold at the fast corner and 0.92 ns at the slow one, and the
+kit's fast cells are quicker on the top's short paths.
+
+The margin goes into the top's layout, not into the constraints. The top's
+repair now fixes hold with 0.25 ns to spare (2.1: 0.1 ns) and setup with 1.0
+ns to spare (2.1: 0.5 ns) on global-route estimates. The setup margin is
+needed as well: with the hold margin alone, repair left the decoder's AGC step
+wires to the loops with small drivers, and the kit's revision put that path at
++0.001 ns (run record ``top_hold_1``). The top then holds 1,995 hold buffers
+(2.1: 230), 18,000 um2 more cell area in a top whose rows are about a third
+full, and draws 0.16 mW more on the workload.
+
+The tuner is unchanged: under the kit's revision it keeps +0.401 ns of setup
+and +0.070 ns of hold, and those are the flat design's worst figures too.
+The hand-off's load check now reads the kit's revision at the fast corner as
+well as the slow one.

@@ -39,6 +39,7 @@ release_5          both PASS        +0.700          0          +0.048       0   
 bench_mutants_2    bench, mutants   n/a             n/a        n/a          n/a       n/a     main bench alone
 top_hold_1         top timing       +0.705          0          +0.203       0         n/a     see record
 rebuild_7          both PASS        +0.700          0          +0.048       0         0       2.1 from its commit
+release_6          both PASS        +0.706          0          +0.203       0         0       clean rebuild
 =================  ===============  ==============  =========  ===========  ========  ======  ====================
 
 Areas are cell areas without fillers, except where marked. Hold at placement
