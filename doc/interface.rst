@@ -194,7 +194,8 @@ Command word:
 =========  =======  ==========================================================
 Bits       Field    Meaning
 =========  =======  ==========================================================
-[31:29]    target   0 to 3: tuner k, 4: all four tuners, 5: top, 6 and 7: reserved
+[31:29]    target   0 to 3: tuner k, 4: all four tuners, 5: top, 6: tuners 0 and 1,
+                    7: tuners 2 and 3
 [28:18]    address  address of the first data word
 [17:8]     count    number of data words, 1 to 1023
 [7:0]      crc      CRC-8 of bits [31:8]
@@ -203,23 +204,29 @@ Bits       Field    Meaning
 The CRC uses the polynomial x^8 + x^2 + x + 1, an initial value of 0, no
 reflection and no final XOR, over bits 31 down to 8 in that order. For example,
 a write of 16 words to tuner 1 at address 0x020 has the command word
-``32'h2080_1085``, and a write of 5 words to all tuners at 0x400 has
-``32'h9000_05B2``.
+``32'h2080_1085``, a write of 5 words to all tuners at 0x400 has
+``32'h9000_05B2``, and the same write to tuners 0 and 1 has ``32'hD000_0534``.
 
 Data word i of a packet goes to address ``(address + i) mod 2048`` of the
 target. A word whose address has no register is taken and dropped.
 
 The decoder searches for the sync word, discarding every other word. The word
 after the sync word is taken as the command word. A command word with a wrong
-CRC, a reserved target or a count of 0 is rejected, and the search starts again
+CRC or a count of 0 is rejected, and the search starts again
 with the next word. A command word that equals the sync word is taken as a new
 sync word. Because a reset also restarts the search, data words of a cut
 packet are never taken as a header unless one of them is the sync word followed
 by a word with a correct CRC.
 
-A write to all four tuners is offered to each tuner separately. The decoder
-takes the next word from the link once all four tuners have taken the current
-one. The tuners may take it in different cycles.
+A write to all four tuners, or to a pair of them, is offered to each tuner of
+the target separately. The decoder takes the next word from the link once every
+tuner of the target has taken the current one. The tuners may take it in
+different cycles, and the tuners outside the target see nothing of the packet.
+
+The pair targets serve upstream channels that are bonded in pairs and share
+their tap sets and settings. Target 6 writes tuners 0 and 1, and target 7 writes
+tuners 2 and 3. They hold from release 3.1 on. In earlier releases targets 6
+and 7 were reserved, and a command word with either was rejected.
 
 Top registers
 -------------
@@ -245,7 +252,7 @@ full scale.
 Tuner registers
 ---------------
 
-Tuner registers are written with targets 0 to 4. Addresses 0x000 to 0x3FF are
+Tuner registers are written with targets 0 to 4, 6 and 7. Addresses 0x000 to 0x3FF are
 the tap SRAM (see the plan, section "Channel FIR").
 
 =========  ===========  ========  =====  ==================================================
@@ -293,8 +300,10 @@ Tap set write against an output boundary       The set is sampled once at each b
                                                output or the next (the order is free).
 Two tap set writes within one output period    The output uses whichever was in the register
                                                at its boundary. No output mixes sets.
-Broadcast against a stalled tuner              Each tuner takes the word exactly once. The
-                                               link stalls until the last tuner takes it.
+Broadcast or pair write against a stalled      Each tuner of the target takes the word
+tuner                                          exactly once. The link stalls until the last
+                                               of them takes it. The other tuners take
+                                               nothing.
 Tuner write queue full                         ``reg_ready`` is low, the hub holds the word,
                                                and ``cfg_ready`` falls. No word is lost.
 Register write and tap write in one packet     They apply in packet order.

@@ -1231,3 +1231,165 @@ Sign-off runs the kit's extra DRC rules on every run but a release of over
 ``[decks]``, and ``make signoff`` reads them on both 3.0 layouts; a release
 check still leaves them out. Each marker is fixed at its cause, since the kit
 takes no waiver.
+
+Release 3.1: pair targets
+-------------------------
+
+Release 3.1 changes one function of the configuration decoder as a metal-only
+ECO of the routed 3.0 top. The tuner, every base layer of the top, the pins and
+the clock tree stay as in 3.0. The locked 3.0 RTL and testbench stay too, so
+that ``make signoff`` can still rebuild 3.0; the change stands as patches in
+``eco/`` that make applies to a copy under ``build/eco/src``.
+
+The function
+~~~~~~~~~~~~
+
+The MAC configures its upstream channels in bonded pairs, tuners 0 and 1 and
+tuners 2 and 3, which share their tap sets and settings. Up to 3.0 each pair
+costs two packets, or one broadcast that also rewrites the other pair. From
+3.1 on, the interface document's command word gives target 6 to tuners 0 and 1
+and target 7 to tuners 2 and 3:
+
+=========================================  ==========================================
+Interface document, section                3.1 row
+=========================================  ==========================================
+"Configuration packets", command word      target 6: tuners 0 and 1, 7: tuners 2 and 3
+"Configuration packets", rejection         a wrong CRC or a count of 0; no target is
+                                           reserved
+"Configuration packets", pair writes       offered to each tuner of the target; the
+                                           link stalls until every one has taken the
+                                           word; the tuners outside the target see
+                                           nothing
+"Tuner registers"                          written with targets 0 to 4, 6 and 7
+"Outcomes where requests meet"             broadcast or pair write against a stalled
+                                           tuner: each tuner of the target takes the
+                                           word exactly once
+=========================================  ==========================================
+
+A pair target follows the broadcast's rules. The decoder already offers a word
+to the tuners of a mask and holds the link until each has taken it, so the
+change is confined to two terms of ``config_decoder``: the command check
+loses its ``target <= 5`` term, and the tuner mask gives ``4'b0011`` for
+target 6 and ``4'b1100`` for target 7 (``eco/rtl.patch``). Nothing else of the
+interface document changes, and the tuner does not change.
+
+The gate-level change
+~~~~~~~~~~~~~~~~~~~~~
+
+The patched RTL's synthesized netlist and the routed 3.0 netlist were compared
+at matching register inputs on random states and inputs. Eighteen endpoints
+of ``u_decoder`` differ: ``wr_mask_q[0..3]``, ``state_q[1]``,
+``target_q[2]`` and eight bits each of ``addr_q`` and ``left_q`` that the
+random patterns reached. All but the mask follow from the command check,
+which enables the command's registers and the state change.
+
+In the routed 3.0 netlist, queried from ``build/ddc_top/8_route.odb``:
+
+* ``u_decoder._0581_`` (``sg13g2_nand2_1``) forms ``~(link_data_q[31] &
+  link_data_q[30])``, the ``target <= 5`` term, and drives only
+  ``u_decoder._0582_/B`` (``sg13g2_nand3_1``). Moving that pin onto the
+  nand3's own A net, ``u_decoder._0095_``, drops the term with no new cell.
+  ``_0581_`` then drives nothing.
+* ``u_decoder._0864_``, ``_0866_``, ``_0869_`` and ``_0872_``
+  (``sg13g2_a21oi_1``) form the complement of mask bits 0 to 3 from the
+  target register (t2, t1, t0), and the complex gates behind them merge it
+  with the hold term under ``tuner_word``. Bits 0 and 1 must clear for target
+  7, bits 2 and 3 for target 6. With x01 = t2 & ~(t1 & t0) and
+  x23 = t2 & ~(t1 & ~t0), the four mask bits become ``~t1 & ~t0 | x01``,
+  ``~t1 & t0 | x01``, ``t1 & ~t0 & ~t2 | x23`` and ``t1 & t0 | x23``.
+
+The cone maps onto one group's mix:
+
+=====================  ======================  ========================================  ===================
+Spare                  Cell                    Function                                  Distance (um)
+=====================  ======================  ========================================  ===================
+``spare_g11_nand0``    ``sg13g2_nand2_1``      ``eco_n01`` = ~(t1 & t0)                  190 to target_q[1]
+``spare_g11_nand1``    ``sg13g2_nand2_1``      ``eco_pair01_n`` = ~(t2 & eco_n01)        171 to target_q[2]
+``spare_g11_inv0``     ``sg13g2_inv_1``        ``eco_pair01`` = x01                      174 to ``_0864_``
+``spare_g11_aoi0``     ``sg13g2_a21oi_1``      ``eco_pair23`` = x23, from t1, ~t0, ~t2   150 to 170
+``spare_g11_nor0``     ``sg13g2_nor2_1``       ``eco_nor02`` = ~t0 & ~t2                 169 to 192
+=====================  ======================  ========================================  ===================
+
+Group 11, at (2,525, 1,017) um, is the nearest to the decoder's cells at about
+(2,640, 965) um: 146 um to its nearest cell, against 236 um for group 5 and
+568 um for group 10. Every distance lies inside the top's reach of 370 um.
+The five cells take five of group 11's fifteen. Their inputs leave the group's
+ties ``spare_g11_low0`` (five pins) and ``spare_g11_low2`` (three pins), which
+keep their other loads, so no tie cell is freed and none is used. The
+complements ~t0 and ~t2 come from the decoder's own inverters ``_0863_`` and
+``_0513_``.
+
+The edit list, ``eco/pair_targets.txt``, creates five nets and makes 21
+connections: one for the command check, fifteen of spare pins and five of the
+a21oi inputs. It touches 14 nets: the five new ones, ``target_q[0..2]``,
+``_0028_``, ``_0377_``, ``_0095_``, ``_0096_`` and the two tie nets. The
+same comparison, with the edit list applied to the routed 3.0 netlist, finds
+no differing endpoint on 65,536 random patterns. That is a screen, not the
+proof.
+
+Timing
+~~~~~~
+
+``flow/eco/estimate.tcl`` applies the edit list to the routed 3.0 database
+without routing and times, from placement parasitics, the worst path through
+each moved load pin and through the driver of each net that gains a load,
+before and after the edits, under both cell library revisions (run
+``pairs_estimate_1``):
+
+=========================================  ==================  ==================  ==================  ==================
+Worst path through (ns)                    Setup, platform     Setup, kit          Hold, platform      Hold, kit
+=========================================  ==================  ==================  ==================  ==================
+mask pins ``_0864_`` to ``_0872_``         8.19 to 7.30        8.17 to 7.26        0.26 to 0.45        0.25 to 0.44
+``target_q[0..2]`` outputs                 5.69 to 5.44        5.56 to 5.31        0.20 to 0.24        0.19 to 0.23
+``_0582_/B``, ``_0095_``                   5.31 to 5.54        5.17 to 5.42        0.65 to 0.55        0.62 to 0.53
+=========================================  ==================  ==================  ==================  ==================
+
+The first figure of each pair is the least before the edits, the second the
+least after them. The new wires run 150 to 225 um (half perimeter) and cost
+the mask paths up to 1.14 ns of their 8 ns. The longer loads of the target
+register cost its other paths (to ``skid_data_q[12]``, through the link mux)
+0.25 to 0.32 ns of 5.6 ns. Hold improves on every mask path and stays over
+0.19 ns elsewhere, so no delay spare is needed. The slow corner binds setup
+and the fast corner hold; both revisions give the same order. Sign-off's
+extraction replaces these figures after routing.
+
+The ECO's targets
+~~~~~~~~~~~~~~~~~
+
+===========================================  ==========================================
+Figure                                       Target
+===========================================  ==========================================
+cells added, removed, moved, resized         0
+nets rerouted                                14 at most
+spares used                                  the five of group 11 above
+other spares                                 held to "Release 3.0: spare cells"
+base layers, pins, pin order, outline,       as in the routed 3.0 top
+clock tree, ports
+===========================================  ==========================================
+
+The 3.1 top's sign-off configuration (``signoff/ddc_top_3_1.toml``) includes
+the locked top limits and the shared top settings, points its design at the
+patched RTL and bench (``designs/ddc_top_eco.json``), its ``files.synth`` at
+the patched RTL's synthesized netlist, and its ``[frozen]`` table at the
+routed 3.0 top. It carries the four cell goals and the count of nets. Every
+3.0 target holds on the 3.1 layout as well, with nothing left out of the run.
+
+The proof
+~~~~~~~~~
+
+Sign-off's ``equiv`` proves the ECO netlist, register by register, equal to
+the patched RTL's synthesized netlist, and ``rtl`` proves it against the
+patched RTL itself; scan is compared in functional mode, as for 3.0. The
+patched testbench tests the pair targets from the interface document, and
+sign-off's mutants and coverage run on the patched design. ``make
+library-timing``, flat timing of both levels and the scan shift simulation
+run on the 3.1 top as on a release. ``scripts/check_spares.py`` takes the edit
+list, lets its spares go and holds every other spare to the plan.
+
+The masks
+~~~~~~~~~
+
+A layer-by-layer XOR of the 3.1 top's GDS against the rebuilt 3.0 top's GDS
+(``scripts/mask_xor.py``) lists each layer that differs, and fails on any
+difference below Metal1. The metal and via layers that differ are the masks
+that a metal-only spin of 3.0 needs.
