@@ -7,7 +7,7 @@ ECO_COMMON := flow/common/timing.tcl
 ECO_TUNER_BUILD := build/eco-tuner
 ECO_TOP_BUILD := build/eco-top
 ECO_TUNER_EDITS ?= eco/trial_tuner.txt
-ECO_TOP_EDITS ?= eco/trial_top.txt
+ECO_TOP_EDITS ?= eco/pair_targets.txt
 ECO_TUNER_START ?= build/ddc_tuner/8_route.odb
 ECO_TOP_START ?= build/ddc_top/8_route.odb
 
@@ -101,3 +101,22 @@ eco-selftest:
 	test $$count -gt 0 || { echo "eco-selftest: no cases in $(ECO_CASES)/cases.txt"; exit 1; }; \
 	echo "eco-selftest: $$((count - failures)) of $$count bad edit lists refused"; \
 	test $$failures = 0
+
+# Timing estimate of the top's edit list, before routing, under both library revisions
+# The tuner's views of each revision are those that make library-timing writes.
+ESTIMATE_BUILD := build/eco-estimate
+
+HELP_TARGETS += eco-estimate
+.PHONY: eco-estimate
+
+eco-estimate:
+	@test -s $(ECO_TOP_START) || { echo "eco-estimate: no routed start $(ECO_TOP_START)"; exit 1; }
+	@mkdir -p $(ESTIMATE_BUILD)
+	@for revision in platform kit; do for corner in slow fast; do \
+		out=$(ESTIMATE_BUILD)/$${revision}_$$corner; \
+		ECO_START=$(ECO_TOP_START) ECO_EDITS=$(ECO_TOP_EDITS) ESTIMATE_REVISION=$$revision \
+			ESTIMATE_CORNER=$$corner ESTIMATE_TUNER_LIB=$(LIBTIME_BUILD)/$$revision/ddc_tuner_$$corner.lib \
+			ESTIMATE_OUT=$$out.txt THREADS=$(THREADS) $(PNR) flow/eco/estimate.tcl $$out.log > /dev/null 2>&1 \
+			|| { echo "eco-estimate: $$revision $$corner failed, log in $$out.log"; exit 1; }; \
+		cat $$out.txt; \
+	done; done

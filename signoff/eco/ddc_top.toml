@@ -1,5 +1,6 @@
 # ddc_top after a metal-only ECO
 include = ["signoff/ddc_top.limits.toml", "signoff/parts/ddc_top.toml"]
+design = "designs/ddc_top.json"
 name = "ddc_top-eco"
 
 # The trial ECO changes no function, so the netlist to prove against is the level's own
