@@ -329,6 +329,46 @@ class Design:
         return int(start.group(1)), text[start.end():end]
 
 
+# ECO edit list
+
+class Edits:
+    """Pins that the edit lists move, as (instance, pin) -> (net or None, where, order); the last edit wins."""
+
+    def __init__(self, paths):
+        self.paths = paths
+        self.pins = {}
+        self.instances = {}
+        for path in paths:
+            try:
+                text = Path(path).read_text()
+            except OSError as error:
+                raise InputError(f"can't read {path}: {error.strerror}")
+            except UnicodeDecodeError:
+                raise InputError(f"{path} is not a text file")
+            count = 0
+            for number, line in enumerate(text.splitlines(), 1):
+                words = line.split("#", 1)[0].split()
+                if not words:
+                    continue
+                where = f"{path}:{number}"
+                operation, *rest = words
+                # Spell names as the DEF does, with escaped brackets
+                rest = [re.sub(r"(?<!\\)([\[\]])", r"\\\1", word) for word in rest]
+                if operation == "net" and len(rest) == 1:
+                    pass
+                elif operation == "connect" and len(rest) == 3:
+                    self.pins[(rest[0], rest[1])] = (rest[2], where, len(self.pins))
+                elif operation == "disconnect" and len(rest) == 2:
+                    self.pins[(rest[0], rest[1])] = (None, where, len(self.pins))
+                else:
+                    raise InputError(f"{where}: can't read the edit '{line.strip()}'")
+                if operation != "net":
+                    self.instances.setdefault(rest[0], (where, len(self.instances)))
+                count += 1
+            if not count:
+                raise InputError(f"{path} holds no edit")
+
+
 # Group plan, as the layout flow builds it
 
 class Item:
@@ -457,8 +497,10 @@ def before(key, other):
 # Checks
 
 class Checker:
-    def __init__(self, design, macros, sites, rules, settings_values, tolerance):
+    def __init__(self, design, macros, sites, rules, settings_values, tolerance, edits=None):
         self.design = design
+        self.edits = edits
+        self.let_go = set()
         self.macros = macros
         self.sites = sites
         self.rules = rules
@@ -477,6 +519,17 @@ class Checker:
 
     def fail(self, check, text):
         self.failures.append((check, text))
+
+    def listed(self, name, pin):
+        return self.edits is not None and (name, pin) in self.edits.pins
+
+    def unlisted(self, name, pin):
+        """What a failure of a held pin adds when edit lists are given."""
+        if self.edits is None:
+            return ""
+        if name not in self.let_go:
+            return f", and no edit names {name}"
+        return f", and no edit moves {name}/{pin}"
 
     def verdict(self, check, figure, before_count):
         failed = len(self.failures) - before_count
@@ -531,9 +584,18 @@ class Checker:
         progress(f"{plural(sum(len(group) for group in self.found.values()), 'spare cell')} in "
                  f"{plural(len(self.found), 'group')} found in {design.path}")
 
+        # Spares that the edit lists use
+        if self.edits is not None:
+            self.let_go = {name for name in self.edits.instances
+                           if name.startswith(prefix) and name in design.components}
+            progress(f"let go by {', '.join(self.edits.paths)}: {plural(len(self.let_go), 'spare')}"
+                     + (f" ({', '.join(sorted(self.let_go))})" if self.let_go else ""))
+
         self.check_groups(points, strays)
         self.check_placement(points)
         self.check_mix()
+        if self.edits is not None:
+            self.check_edits()
         self.check_inputs()
         self.check_outputs()
         self.check_reach()
@@ -613,6 +675,44 @@ class Checker:
         mix = ", ".join(f"{count} {master}" for master, count in counts.items())
         self.verdict("mix", f"{len(self.rules.sequence)} cells a group ({mix})", start)
 
+    def check_edits(self):
+        start = len(self.failures)
+        prefix = self.rules.prefix
+        components = self.design.components
+        for name, (where, _) in sorted(self.edits.instances.items(), key=lambda entry: entry[1][1]):
+            if name not in components:
+                kind = "spare" if name.startswith(prefix) else "instance"
+                self.fail("edits", f"{where}: the {kind} {name} is not in the DEF")
+
+        # Moved pins as the DEF holds them
+        # Only nets that touch a spare are read, so a pin of another cell moved to such a net
+        # goes unchecked.
+        found = unchecked = 0
+        for (name, pin), (net, where, _) in sorted(self.edits.pins.items(), key=lambda entry: entry[1][2]):
+            if name not in components:
+                continue
+            master = components[name][0]
+            if master in self.macros and pin not in self.macros[master].pins:
+                self.fail("edits", f"{where}: {name} ({master}) has no pin {pin}")
+                continue
+            if not name.startswith(prefix) and net not in self.design.nets:
+                unchecked += 1
+                continue
+            actual = self.design.net_of.get((name, pin))
+            if actual == net:
+                found += 1
+            elif net is None:
+                self.fail("edits", f"{where}: {name}/{pin} is disconnected by the list but on {actual} in the DEF")
+            else:
+                self.fail("edits", f"{where}: {name}/{pin} is connected to {net} by the list but "
+                                   + (f"on {actual}" if actual else "on no net" if name.startswith(prefix)
+                                      else "not on it") + " in the DEF")
+        figure = (f"{plural(len(self.let_go), 'spare')} let go by {plural(len(self.edits.paths), 'edit list')}, "
+                  f"{plural(found, 'moved pin')} as listed")
+        if unchecked:
+            figure += f", {unchecked} on nets without a spare not checked"
+        self.verdict("edits", figure, start)
+
     def clock_problem(self, net):
         """Why a flop clock net is not a clock net, or None.
 
@@ -645,17 +745,22 @@ class Checker:
         for group, members in sorted(self.found.items()):
             # Tie nets of the group
             tie_nets = {}
+            moved = {}
             for item in rules.ties:
                 name = members.get(item.role)
                 if name is None:
                     continue
-                net = net_of.get((name, rules.tie_pin(item)))
-                if net is None:
-                    self.fail("inputs", f"{name}/{rules.tie_pin(item)} has no net")
-                    continue
+                tie_pin = rules.tie_pin(item)
+                net = net_of.get((name, tie_pin))
                 wanted = rules.name(group, "tie_" + item.role)
+                if self.listed(name, tie_pin) and net != wanted:
+                    moved[item.role] = name
+                    continue
+                if net is None:
+                    self.fail("inputs", f"{name}/{tie_pin} has no net{self.unlisted(name, tie_pin)}")
+                    continue
                 if net != wanted:
-                    self.fail("inputs", f"the net of {name} is {net}, not {wanted}")
+                    self.fail("inputs", f"the net of {name} is {net}, not {wanted}{self.unlisted(name, tie_pin)}")
                 tie_nets[item.role] = net
 
             # Inputs on their tie nets
@@ -666,13 +771,20 @@ class Checker:
                     continue
                 wanted = [(pin, item.tie) for pin in item.inputs] + [(pin, "high0") for pin in item.highs]
                 for pin, tie in wanted:
-                    pins += 1
                     net = net_of.get((name, pin))
                     tie_net = tie_nets.get(tie)
+                    if self.listed(name, pin):
+                        if tie_net is not None:
+                            loads[tie_net].add((name, pin))
+                        continue
+                    pins += 1
+                    note = self.unlisted(name, pin)
                     if net is None:
-                        self.fail("inputs", f"{name}/{pin} has no net, {tie_net or rules.name(group, tie)} wanted")
+                        self.fail("inputs", f"{name}/{pin} has no net, {tie_net or rules.name(group, tie)} wanted{note}")
+                    elif tie in moved and net == rules.name(group, "tie_" + tie):
+                        self.fail("inputs", f"{name}/{pin} is on {net}, which the edits take from {moved[tie]}")
                     elif net != tie_net:
-                        self.fail("inputs", f"{name}/{pin} is on {net}, not on {tie_net or rules.name(group, tie)}")
+                        self.fail("inputs", f"{name}/{pin} is on {net}, not on {tie_net or rules.name(group, tie)}{note}")
                     if tie_net is not None:
                         loads[tie_net].add((name, pin))
 
@@ -688,18 +800,31 @@ class Checker:
                             self.fail("inputs", f"{name}/{rules.clock_pin} is on {net}, {problem}")
 
             # Nothing else on the tie nets
-            # Diodes are left alone, and a spare flop's clock on a tie net is reported above.
+            # Diodes are left alone, and a spare flop's clock on a tie net is reported above. A pin
+            # that an edit list connects to the tie net is a load like the planned ones, so it
+            # counts toward the fanout limit.
             for role, net in tie_nets.items():
                 ties += 1
+                fed = added = 0
                 for owner, pin in self.design.nets[net]:
-                    if (owner, pin) == (members[role], rules.tie_pin(rules.roles[role])) or (owner, pin) in loads[net]:
+                    if (owner, pin) == (members[role], rules.tie_pin(rules.roles[role])):
                         continue
                     master = self.design.components.get(owner, ("",))[0]
                     if ANTENNA_CELL.match(master):
                         continue
                     if owner.startswith(rules.prefix) and pin == rules.clock_pin:
                         continue
-                    self.fail("inputs", f"tie net {net} also reaches {owner}/{pin}")
+                    fed += 1
+                    if (owner, pin) in loads[net]:
+                        continue
+                    if self.edits is not None and self.edits.pins.get((owner, pin), (None,))[0] == net:
+                        added += 1
+                        continue
+                    self.fail("inputs", f"tie net {net} also reaches {owner}/{pin}"
+                                        + (", which no edit connects" if self.edits is not None else ""))
+                if added and fed > rules.fanout:
+                    self.fail("inputs", f"tie net {net} feeds {fed} pins after the edits, "
+                                        f"over the fanout limit of {rules.fanout}")
         self.verdict("inputs", f"{plural(pins, 'input')} on {plural(ties, 'tie net')}, "
                                f"{plural(clocks, 'flop clock')}", start)
 
@@ -714,13 +839,16 @@ class Checker:
                 if master not in self.macros:
                     continue
                 for pin in self.macros[master].signal_pins("OUTPUT"):
+                    if self.listed(name, pin):
+                        continue
                     outputs += 1
                     net = self.design.net_of.get((name, pin))
                     if net is None:
                         continue
                     others = [f"{owner}/{other}" for owner, other in self.design.nets[net] if (owner, other) != (name, pin)]
                     if others:
-                        self.fail("outputs", f"{name}/{pin} drives {net} to {', '.join(others[:3])}")
+                        self.fail("outputs", f"{name}/{pin} drives {net} to {', '.join(others[:3])}"
+                                             f"{self.unlisted(name, pin)}")
         self.verdict("outputs", f"{plural(outputs, 'output')} left open", start)
 
     def check_reach(self):
@@ -785,6 +913,9 @@ class Checker:
               + (", ".join(f"{master} {count}" for master, count in sorted(counts.items())) or "none"))
         print(f"  area          {spare_area:.1f} um2, {share:.2f}% of {cell_area:.0f} um2 of standard cells "
               f"(fill and decap left out)")
+        if self.edits is not None:
+            print(f"  let go        {len(self.let_go)} by {', '.join(self.edits.paths)}"
+                  + (f": {', '.join(sorted(self.let_go))}" if self.let_go else ""))
         if self.worst[1] is not None:
             print(f"  worst reach   {self.um(self.worst[0]):.1f} um at {self.worst[1]}, "
                   f"limit {self.reach:g} um over {self.design_cells} cells")
@@ -801,6 +932,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[],
                         help="standard cell and macro LEFs (default the platform's sg13g2_stdcell.lef and the level's macros)")
     parser.add_argument("--tolerance", type=int, default=0, help="placement tolerance in DBU")
+    parser.add_argument("--edits", action="append", default=[],
+                        help="ECO edit list whose spares are let go (repeatable)")
     args = parser.parse_args()
 
     started = time.monotonic()
@@ -818,10 +951,15 @@ def main():
                 choices = [path.replace("$PDK_ROOT", os.environ["PDK_ROOT"])
                            for path in (entry if isinstance(entry, tuple) else (entry,))]
                 lefs.append(next((path for path in choices if Path(path).is_file()), choices[0]))
-        for path in [args.def_file, settings_path, args.spares, *lefs]:
+        for path in [args.def_file, settings_path, args.spares, *args.edits, *lefs]:
             if not Path(path).is_file():
                 raise InputError(f"missing file {path}")
         progress(f"{args.level} from {args.def_file}")
+        edits = None
+        if args.edits:
+            edits = Edits(args.edits)
+            progress(f"{plural(len(edits.pins), 'moved pin')} of {plural(len(edits.instances), 'instance')} "
+                     f"in {', '.join(args.edits)}")
 
         # Rules and settings
         macros, sites = read_lef(lefs)
@@ -843,7 +981,7 @@ def main():
         progress(f"{len(design.components)} components, {len(design.rows)} rows, "
                  f"{len(design.nets)} of {design.net_count} nets touch a spare ({time.monotonic() - started:.1f} s)")
 
-        checker = Checker(design, macros, sites, rules, values, args.tolerance)
+        checker = Checker(design, macros, sites, rules, values, args.tolerance, edits)
         checker.run()
         checker.summary(args.level)
     except InputError as error:
