@@ -177,6 +177,8 @@ if {[llength $refusals]} {
 }
 
 # Make the edits
+# Nets are listed by the database's own names, which escape brackets, so that a net named in
+# the list and found as a pin's old net counts once.
 # Spares, their ties and tie nets are dont_touch, which the database enforces on every
 # connection, so the flag is lifted around each edit and put back after it.
 proc held_objects {iterm nets} {
@@ -210,7 +212,7 @@ foreach edit $edits {
                 lappend touched [$old getName]
             }
             $iterm connect $net
-            lappend touched $net_name
+            lappend touched [$net getName]
             foreach object $held {
                 $object setDoNotTouch 1
             }
