@@ -12,7 +12,8 @@ its entry names the run as planned and is marked (planned). C1 to C3 came from
 a second pass over the revised plan, and D1 from writing the plan's
 documents. Their fix column starts with the outcome. G1 to G17 came
 from a review of the section "Release 3.0: spare cells" before its first
-layout change.
+layout change, and H1 to H19 from a review of the section "Release 3.1: pair
+targets" before its first ECO run.
 
 .. list-table::
    :header-rows: 1
@@ -587,3 +588,159 @@ came with a failing case, and the section was changed as the fix column says.
        now set ``extra_rules = true``, which a release check does not follow,
        and the ECO configurations include the same setting.
      - Runs ``release_7`` and ``eco_trial_1``.
+   * - H1
+     - The section said that five inputs leave ``spare_g11_low0``. Seven do
+       (inv0, nand0, nand1 and nor0), and the tie keeps only
+       ``spare_g11_inv1/A``.
+     - low
+     - Done. The section gives seven and three, and which loads each tie
+       keeps.
+     - ``make check-spares-eco`` on the 3.1 layout passes with the edit list
+       (run ``release_8``, planned).
+   * - H2
+     - The section said that all four a21oi cells form the complement of
+       their mask bit. ``_0866_`` has ~tuner_word on B1 and gives bit 1 under
+       the write enable, which the or2 ``_0867_`` merges with the hold term.
+       A reader would wire bit 1 wrongly.
+     - medium
+     - Done. The section describes bit 1 apart, and why its edit goes on A2
+       with ~x01.
+     - Sign-off's ``equiv`` on the 3.1 netlist, item ``wr_mask_q[1]`` (run
+       ``pairs_eco_1``).
+   * - H3
+     - The section counted 18 changed endpoints from a random comparison.
+       Accepting a command with target 6 or 7 changes 29 register inputs, and
+       a random pattern reaches an accepted command about once in 8,000, so
+       the screen after the edits tried the command check only a few times.
+     - medium
+     - Done. The section gives the 29 inputs and calls the comparison a
+       screen; ``equiv`` is the proof.
+     - Sign-off's ``equiv`` on the 3.1 netlist, 6 of 6 items (run
+       ``pairs_eco_1``).
+   * - H4
+     - The random comparison is a scratch script that the repository does not
+       hold, and no run records its 65,536 patterns.
+     - low
+     - Done. The section no longer gives the figure, and names the proof
+       instead.
+     - Not applicable.
+   * - H5
+     - The timing table's hold row for ``_0582_/B`` left out the driver of
+       ``_0095_`` (0.34 ns, not 0.65), the cost to the target register's
+       paths read 0.25 where the files give 0.23, and the drivers ``_0863_``
+       and ``_0513_`` were missing.
+     - low
+     - Done. The table has a row for each group of pins, read from the
+       estimate's files.
+     - Run ``pairs_estimate_1``.
+   * - H6
+     - The section said that the slow corner binds setup and the fast corner
+       hold, but the estimate times setup only at the slow corner and hold
+       only at the fast one.
+     - low
+     - Done. The sentence is gone, and the section says what the estimate
+       leaves out.
+     - Sign-off's ``slack`` at every corner (run ``pairs_eco_1``).
+   * - H7
+     - The estimate leaves out the shift mode, although the edits lengthen
+       the target register's nets, whose SCD paths are the estimate's
+       shortest.
+     - medium
+     - Done. The section says so. Sign-off times shift at every corner, and
+       the scan shift simulation runs on the 3.1 netlist.
+     - Sign-off's ``slack`` in mode shift and ``make scan-shift-top`` on the
+       3.1 netlist (runs ``pairs_eco_1``, ``release_8``, planned).
+   * - H8
+     - The task asks for each new wire's delay. The estimate gives changes of
+       slack only, and no slew, load or fanout for the touched nets;
+       ``target_q[0]`` and ``[1]`` end with seven loads against a limit of
+       eight.
+     - low
+     - Done. The section says that the estimate gives slack, not wire delay,
+       and leaves slew, load and fanout to sign-off's electrical rules.
+     - Sign-off's ``electrical``, 19 of 19 items (run ``pairs_eco_1``).
+   * - H9
+     - The 3.1 configuration had no ``nets_rerouted`` goal, and nothing
+       checked the spares used.
+     - medium
+     - Done. The configuration has ``nets_rerouted`` at most 14, and
+       ``check_spares.py`` takes the edit list in ``make signoff``.
+     - Sign-off's goals and ``make check-spares-top`` with the edit list (run
+       ``release_8``, planned).
+   * - H10
+     - The section did not say whether the count of 14 nets is the stage's
+       list or sign-off's ``nets_rerouted``, which may count neighbours that
+       the router moved.
+     - low
+     - Done. Both count the nets whose wires were taken off and routed again;
+       the stage also counts neighbours apart.
+     - The stage's log (14 nets, 0 neighbours) and sign-off's figure (run
+       ``pairs_eco_1``).
+   * - H11
+     - The section said nothing of antennas on the new wires, which end on x1
+       gate inputs, while a metal-only ECO cannot add a diode.
+     - low
+     - Done. The targets name antennas, mended in metal or by a nearer spare.
+     - The stage's ``check_antennas`` (0) and sign-off's ``antenna`` (run
+       ``pairs_eco_1``).
+   * - H12
+     - ``_0581_`` is left driving nothing and ``_0096_`` keeps a driver and
+       no load; sign-off's structure check reads the final netlist.
+     - low
+     - Done. The section says that the cell stays as a spare does.
+     - Sign-off's ``structure``, 7 of 7 items, and ``lvs`` (run
+       ``pairs_eco_1``).
+   * - H13
+     - The section cited run ``pairs_estimate_1`` and ``scripts/mask_xor.py``
+       before either was in the repository.
+     - low
+     - Done. Both are committed.
+     - ``runs/pairs_estimate_1.rst``; ``make mask-xor-selftest``, 10 of 10.
+   * - H14
+     - The group distances could not be reproduced: the section gave no
+       measure, one distance a spare, and a group centre that is not the
+       row's.
+     - low
+     - Done. The section gives the measure (origin to origin, Manhattan) and
+       each spare's range to every cell on its nets.
+     - The 3.1 layout's DEF, read by the spare check's reach (run
+       ``release_8``, planned).
+   * - H15
+     - The section named no patch of the model, case generator or bench, nor
+       the runs that carry the task's six scenes; the 3.0 model fails on
+       targets 6 and 7.
+     - medium
+     - Done. The section names the patches, and the bench's new run is listed
+       in the patched design.
+     - Sign-off's ``bench`` on the patched design (run ``pairs_eco_1``).
+   * - H16
+     - "Every 3.0 target holds on the 3.1 layout" stated a result before a
+       run, and named no check for several targets.
+     - low
+     - Done. The section lists each target with the run that checks it on
+       3.1.
+     - Run ``release_8`` (planned).
+   * - H17
+     - The section called ``rtl`` a proof, but it rests points that it cannot
+       decide on random runs.
+     - low
+     - Done. ``equiv`` is the proof, and the section says how ``rtl`` treats
+       an undecided point.
+     - Sign-off's ``rtl`` note (46 of 6,572 points on random cycles, none in
+       ``u_decoder``) and ``equiv`` (run ``pairs_eco_1``).
+   * - H18
+     - The edit list names cells of one build, and nothing showed that a
+       clean clone's rebuilt 3.0 top is that build before the edits apply.
+     - medium
+     - Done. ``make eco-top`` refuses a start whose DEF differs from release
+       3.0's (``eco/pair_targets.start``), and 3.0 is rebuilt once and
+       compared with ``release_7``.
+     - ``make signoff`` from a clean clone and ``make rebuild-release
+       RELEASE=3.0`` (runs ``release_8``, ``rebuild_9``, planned).
+   * - H19
+     - The section did not say that the spare check must be seen failing on
+       an ECO layout that uses a spare its list does not name.
+     - low
+     - Done. ``make check-spares-eco`` runs it on the 3.1 layout with a list
+       that leaves out ``spare_g11_nor0``.
+     - ``make check-spares-eco``: 3 of 3 runs as expected.

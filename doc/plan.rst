@@ -1276,115 +1276,163 @@ interface document changes, and the tuner does not change.
 The gate-level change
 ~~~~~~~~~~~~~~~~~~~~~
 
-The patched RTL's synthesized netlist and the routed 3.0 netlist were compared
-at matching register inputs on random states and inputs. Eighteen endpoints
-of ``u_decoder`` differ: ``wr_mask_q[0..3]``, ``state_q[1]``,
-``target_q[2]`` and eight bits each of ``addr_q`` and ``left_q`` that the
-random patterns reached. All but the mask follow from the command check,
-which enables the command's registers and the state change.
-
-In the routed 3.0 netlist, queried from ``build/ddc_top/8_route.odb``:
+Accepting a command with target 6 or 7 changes the next state of
+``state_q[1]``, of all three ``target_q`` bits and of all eleven ``addr_q``
+and ten ``left_q`` bits, and the mask changes ``wr_mask_q[0..3]``: 29 register
+inputs of ``u_decoder`` in all. The cone was found on the routed 3.0 netlist,
+queried from ``build/ddc_top/8_route.odb``:
 
 * ``u_decoder._0581_`` (``sg13g2_nand2_1``) forms ``~(link_data_q[31] &
   link_data_q[30])``, the ``target <= 5`` term, and drives only
-  ``u_decoder._0582_/B`` (``sg13g2_nand3_1``). Moving that pin onto the
-  nand3's own A net, ``u_decoder._0095_``, drops the term with no new cell.
-  ``_0581_`` then drives nothing.
-* ``u_decoder._0864_``, ``_0866_``, ``_0869_`` and ``_0872_``
-  (``sg13g2_a21oi_1``) form the complement of mask bits 0 to 3 from the
-  target register (t2, t1, t0), and the complex gates behind them merge it
-  with the hold term under ``tuner_word``. Bits 0 and 1 must clear for target
-  7, bits 2 and 3 for target 6. With x01 = t2 & ~(t1 & t0) and
-  x23 = t2 & ~(t1 & ~t0), the four mask bits become ``~t1 & ~t0 | x01``,
-  ``~t1 & t0 | x01``, ``t1 & ~t0 & ~t2 | x23`` and ``t1 & t0 | x23``.
+  ``u_decoder._0582_/B`` (``sg13g2_nand3_1``), which joins it with
+  ``state_q[0]`` and ``_0095_`` (``link_valid_q & ~state_q[1]``) in the
+  command check. Moving that pin onto ``_0095_``, the nand3's own A net,
+  drops the term with no new cell. ``_0581_`` stays in place with its inputs
+  and drives nothing, as a spare does, and its output net ``_0096_`` keeps
+  its driver alone.
+* Bits 0, 2 and 3 of the mask come from ``u_decoder._0864_``, ``_0869_`` and
+  ``_0872_`` (``sg13g2_a21oi_1``), each the complement of its bit before the
+  write enable: ``~(~t0 & ~t1 | t2)``, ``~(~t0 & t1 | t2)`` and
+  ``~(t1 & t0 | t2)``, with t2 on B1. An a22oi behind each merges it with
+  the hold term. Bit 1 is built the other way round: ``_0866_`` gives
+  ``~((t1 | ~t0) & ~t2 | ~tuner_word)``, the bit under the enable, with ~t2
+  (``_0028_``) on A2, and the or2 ``_0867_`` merges it with the hold term.
+* Bits 0 and 1 must clear for target 7, bits 2 and 3 for target 6. With
+  x01 = t2 & ~(t1 & t0) and x23 = t2 & ~(t1 & ~t0), the four bits become
+  ``~t1 & ~t0 | x01``, ``~t1 & t0 | x01``, ``t1 & ~t0 & ~t2 | x23`` and
+  ``t1 & t0 | x23``. So x01 replaces t2 on ``_0864_/B1``, ~x01 replaces ~t2
+  on ``_0866_/A2``, x23 replaces t2 on ``_0869_/B1`` and ``_0872_/B1``, and
+  ``~t0 & ~t2`` replaces ~t0 on ``_0869_/A1``. Worked through for targets 0
+  to 7 the masks are 0001, 0010, 0100, 1000, 1111, 1111, 0011 and 1100.
+  Target 5 keeps ``4'b1111``: the hold path of bits 0, 2 and 3 reads the
+  mask when the top is written.
 
 The cone maps onto one group's mix:
 
 =====================  ======================  ========================================  ===================
 Spare                  Cell                    Function                                  Distance (um)
 =====================  ======================  ========================================  ===================
-``spare_g11_nand0``    ``sg13g2_nand2_1``      ``eco_n01`` = ~(t1 & t0)                  190 to target_q[1]
-``spare_g11_nand1``    ``sg13g2_nand2_1``      ``eco_pair01_n`` = ~(t2 & eco_n01)        171 to target_q[2]
-``spare_g11_inv0``     ``sg13g2_inv_1``        ``eco_pair01`` = x01                      174 to ``_0864_``
-``spare_g11_aoi0``     ``sg13g2_a21oi_1``      ``eco_pair23`` = x23, from t1, ~t0, ~t2   150 to 170
-``spare_g11_nor0``     ``sg13g2_nor2_1``       ``eco_nor02`` = ~t0 & ~t2                 169 to 192
+``spare_g11_nand0``    ``sg13g2_nand2_1``      ``eco_n01`` = ~(t1 & t0)                  174 to 224
+``spare_g11_nand1``    ``sg13g2_nand2_1``      ``eco_pair01_n`` = ~(t2 & eco_n01)        153 to 188
+``spare_g11_inv0``     ``sg13g2_inv_1``        ``eco_pair01`` = x01                      158 to 174
+``spare_g11_aoi0``     ``sg13g2_a21oi_1``      ``eco_pair23`` = x23, from t1, ~t0, ~t2   139 to 159
+``spare_g11_nor0``     ``sg13g2_nor2_1``       ``eco_nor02`` = ~t0 & ~t2                 166 to 186
 =====================  ======================  ========================================  ===================
 
-Group 11, at (2,525, 1,017) um, is the nearest to the decoder's cells at about
-(2,640, 965) um: 146 um to its nearest cell, against 236 um for group 5 and
-568 um for group 10. Every distance lies inside the top's reach of 370 um.
-The five cells take five of group 11's fifteen. Their inputs leave the group's
-ties ``spare_g11_low0`` (five pins) and ``spare_g11_low2`` (three pins), which
-keep their other loads, so no tie cell is freed and none is used. The
-complements ~t0 and ~t2 come from the decoder's own inverters ``_0863_`` and
-``_0513_``.
+A distance is the Manhattan distance from the spare's origin to the origin of
+each other cell on the nets that the spare joins, nearest to furthest. Every
+one lies inside the top's reach of 370 um. From (2,640, 965) um, amid the
+target register and the four a21oi cells, the nearest cell of group 11 is
+146 um away, of group 5 236 um and of group 10 568 um. The five cells take
+five of group 11's fifteen. Their ten inputs leave the group's ties: seven
+leave ``spare_g11_low0``, which keeps ``spare_g11_inv1/A``, and three leave
+``spare_g11_low2``, which keeps four loads. No tie cell is freed and none is
+used. The complements ~t0 and ~t2 come from the decoder's own inverters
+``_0863_`` and ``_0513_``.
 
 The edit list, ``eco/pair_targets.txt``, creates five nets and makes 21
 connections: one for the command check, fifteen of spare pins and five of the
-a21oi inputs. It touches 14 nets: the five new ones, ``target_q[0..2]``,
+mask's inputs. It touches 14 nets: the five new ones, ``target_q[0..2]``,
 ``_0028_``, ``_0377_``, ``_0095_``, ``_0096_`` and the two tie nets. The
-same comparison, with the edit list applied to the routed 3.0 netlist, finds
-no differing endpoint on 65,536 random patterns. That is a screen, not the
-proof.
+stage's list and sign-off's ``nets_rerouted`` count the same nets, those
+whose wires are taken off and routed again.
 
 Timing
 ~~~~~~
 
 ``flow/eco/estimate.tcl`` applies the edit list to the routed 3.0 database
-without routing and times, from placement parasitics, the worst path through
-each moved load pin and through the driver of each net that gains a load,
-before and after the edits, under both cell library revisions (run
-``pairs_estimate_1``):
+without routing and times, from placement parasitics and in functional mode,
+the worst setup path at the slow corner and the worst hold path at the fast
+corner through each moved load pin and through the driver of each net that
+gains a load, before and after the edits, under both cell library revisions
+(run ``pairs_estimate_1``):
 
 =========================================  ==================  ==================  ==================  ==================
-Worst path through (ns)                    Setup, platform     Setup, kit          Hold, platform      Hold, kit
+Least slack through (ns), before to after  Setup, platform     Setup, kit          Hold, platform      Hold, kit
 =========================================  ==================  ==================  ==================  ==================
 mask pins ``_0864_`` to ``_0872_``         8.19 to 7.30        8.17 to 7.26        0.26 to 0.45        0.25 to 0.44
 ``target_q[0..2]`` outputs                 5.69 to 5.44        5.56 to 5.31        0.20 to 0.24        0.19 to 0.23
-``_0582_/B``, ``_0095_``                   5.31 to 5.54        5.17 to 5.42        0.65 to 0.55        0.62 to 0.53
+``_0863_`` and ``_0513_`` outputs          5.76 to 5.44        5.64 to 5.32        0.32 to 0.43        0.31 to 0.42
+``_0582_/B`` and ``_0580_`` output         5.31 to 5.54        5.17 to 5.42        0.34 to 0.35        0.32 to 0.33
 =========================================  ==================  ==================  ==================  ==================
 
-The first figure of each pair is the least before the edits, the second the
-least after them. The new wires run 150 to 225 um (half perimeter) and cost
-the mask paths up to 1.14 ns of their 8 ns. The longer loads of the target
-register cost its other paths (to ``skid_data_q[12]``, through the link mux)
-0.25 to 0.32 ns of 5.6 ns. Hold improves on every mask path and stays over
-0.19 ns elsewhere, so no delay spare is needed. The slow corner binds setup
-and the fast corner hold; both revisions give the same order. Sign-off's
-extraction replaces these figures after routing.
+The new wires run 157 to 174 um (half perimeter), and the target register's
+nets grow to 198 to 225 um. They cost the mask paths up to 1.14 ns of their
+8 ns, and the target register's other paths (to ``skid_data_q[12]``,
+through the link mux) 0.23 to 0.32 ns of 5.6 ns. Hold improves on every mask
+path and stays over 0.19 ns elsewhere, so no delay spare is needed. The
+estimate gives the change in slack, not each wire's own delay, and leaves out
+the shift mode, setup at the fast corner and hold at the slow one. The
+target register's outputs drive the next flops' SCD in shift, the shortest
+paths of the estimate. Sign-off times every mode at every corner on the
+extracted ECO layout, and its electrical rules hold the new nets' slew, load
+and fanout (``target_q[0]`` and ``[1]`` end with seven loads, against a
+limit of eight).
 
 The ECO's targets
 ~~~~~~~~~~~~~~~~~
 
-===========================================  ==========================================
-Figure                                       Target
-===========================================  ==========================================
-cells added, removed, moved, resized         0
-nets rerouted                                14 at most
-spares used                                  the five of group 11 above
-other spares                                 held to "Release 3.0: spare cells"
-base layers, pins, pin order, outline,       as in the routed 3.0 top
+===========================================  ==========================================  ==========================================
+Figure                                       Target                                      Checked by
+===========================================  ==========================================  ==========================================
+cells added, removed, moved, resized         0                                           sign-off's ``frozen`` goals
+nets rerouted                                14 at most                                  sign-off's ``nets_rerouted`` goal
+spares used                                  the five of group 11 above                  ``check_spares.py`` with the edit list
+other spares                                 held to "Release 3.0: spare cells"          ``check_spares.py`` with the edit list
+base layers, pins, pin order, outline,       as in the routed 3.0 top                    sign-off's ``[frozen]`` table
 clock tree, ports
-===========================================  ==========================================
+antennas                                     no violation, mended in metal or by a       the stage's ``check_antennas`` and
+                                             nearer spare                                sign-off's ``antenna``
+===========================================  ==========================================  ==========================================
 
 The 3.1 top's sign-off configuration (``signoff/ddc_top_3_1.toml``) includes
 the locked top limits and the shared top settings, points its design at the
 patched RTL and bench (``designs/ddc_top_eco.json``), its ``files.synth`` at
 the patched RTL's synthesized netlist, and its ``[frozen]`` table at the
-routed 3.0 top. It carries the four cell goals and the count of nets. Every
-3.0 target holds on the 3.1 layout as well, with nothing left out of the run.
+routed 3.0 top. It carries the four cell goals and the count of nets.
+
+The edit list names cells of the 3.0 build, so it holds only on that
+database. ``make eco-top`` therefore refuses a start whose DEF differs from
+the routed 3.0 top of run ``release_7`` (its SHA-256 in
+``eco/pair_targets.start``), and ``make rebuild-release RELEASE=3.0`` shows
+that 3.0 still builds with its released figures.
+
+Every 3.0 target must hold on the 3.1 layout as well:
+
+=========================================  ==================================================
+Target                                     Run on 3.1
+=========================================  ==================================================
+SIGNOFF PASS, every check                  ``make signoff`` and ``--release`` of the 3.1 top
+flat timing >= 0 in both modes             ``make flat-timing`` with the tuner's 3.0 views
+72 of 72 library-timing figures >= 0       ``make library-timing`` on the 3.1 top
+0 of 135 x 4 tuner ports outside budget    ``make budget-table``
+latencies and throughput                   ``make latency latency-netlist`` and the bench
+mutants >= 26 of 30 and 14 of 20           sign-off's ``mutants`` on the patched design
+coverage >= 90% / 90%                      sign-off's ``coverage`` on the patched design
+full scan                                  the scan shift simulation of the 3.1 netlist
+IR drop <= 3% a rail, power <= 95.9 mW     sign-off's ``ir`` and ``power``
+extra DRC rules                            ``make signoff`` (a release check leaves them out)
+pins and places equal to 1.1's             ``make pin-table-check`` on the 3.1 views
+=========================================  ==================================================
 
 The proof
 ~~~~~~~~~
 
 Sign-off's ``equiv`` proves the ECO netlist, register by register, equal to
-the patched RTL's synthesized netlist, and ``rtl`` proves it against the
-patched RTL itself; scan is compared in functional mode, as for 3.0. The
-patched testbench tests the pair targets from the interface document, and
-sign-off's mutants and coverage run on the patched design. ``make
-library-timing``, flat timing of both levels and the scan shift simulation
-run on the 3.1 top as on a release. ``scripts/check_spares.py`` takes the edit
-list, lets its spares go and holds every other spare to the plan.
+the patched RTL's synthesized netlist, and an undecided point fails it.
+``rtl`` compares the ECO netlist with the patched RTL itself, and rests a
+point that it cannot decide on random runs and says so in a note; ``equiv``
+is the proof. Scan is compared in functional mode, as for 3.0. The random
+comparison that found the changed endpoints is a screen only: a random
+pattern reaches an accepted command about once in 8,000.
+
+The patched model (``eco/model.patch``), case generator
+(``eco/cases.patch``) and testbench (``eco/tb.patch``) test the pair targets
+from the interface document, and sign-off's mutants and coverage run on the
+patched design.
+``scripts/check_spares.py`` takes the edit list, lets its spares go, holds
+every other spare to the plan, and is seen failing on the 3.1 layout with a
+list that leaves out ``spare_g11_nor0`` (``make check-spares-eco``).
 
 The masks
 ~~~~~~~~~

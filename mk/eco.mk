@@ -53,7 +53,14 @@ $(ECO_TOP_BUILD)/eco.stamp: eco-force
 	@scripts/content_stamp.sh $@ $(ECO_STAGE) $(ECO_COMMON) $(TOP_COMMON) $(TOP_SDC) \
 		$(TOP_VIEWS) $(ECO_TOP_START) $(ECO_TOP_EDITS)
 
+# An edit list names cells of one build, so the start must be the one that the list was made on
+ECO_TOP_START_SUM ?= $(basename $(ECO_TOP_EDITS)).start
+
 $(ECO_TOP_BUILD)/final.def: $(ECO_TOP_BUILD)/eco.stamp
+	@test -s $(ECO_TOP_START_SUM) || { echo "eco: no $(ECO_TOP_START_SUM) names the start of $(ECO_TOP_EDITS)"; exit 1; }
+	@grep -v '^#' $(ECO_TOP_START_SUM) | sha256sum --check --quiet - \
+		|| { echo "eco: the start is not the layout that $(ECO_TOP_EDITS) was made on ($(ECO_TOP_START_SUM))"; exit 1; }
+	@echo "eco: start matches $(ECO_TOP_START_SUM)"
 	$(call eco_stage,ddc_top,$(ECO_TOP_EDITS),$(ECO_TOP_BUILD),$(ECO_TOP_START),TUNER_LEF=$(TUNER_LEF) TUNER_LIB=$(TUNER_LIB))
 
 $(ECO_TOP_BUILD)/final.v $(ECO_TOP_BUILD)/final.spef: $(ECO_TOP_BUILD)/final.def
@@ -71,6 +78,27 @@ $(ECO_TOP_BUILD)/final.gds: $(ECO_TOP_BUILD)/gds.stamp
 
 eco-top: $(ECO_TOP_BUILD)/final.gds $(ECO_TOP_BUILD)/final.v $(ECO_TOP_BUILD)/final.spef
 	@cat $(ECO_TOP_BUILD)/eco.timing.rpt
+
+# Flat copy of the top's GDS for the hand-off
+$(ECO_TOP_BUILD)/final_flat.oas: $(ECO_TOP_BUILD)/final.gds flow/common/flatten.py
+	$(TOP_PYTHON) flow/common/flatten.py --gds $(ECO_TOP_BUILD)/final.gds --top ddc_top --out $@
+
+# Equivalence of the ECO netlist with the patched RTL's synthesis
+$(ECO_TOP_BUILD)/equiv_final.stamp: eco-force $(ECO_TOP_BUILD)/final.v $(PATCHED_NETLIST)
+	@scripts/content_stamp.sh $@ $(ECO_TOP_BUILD)/final.v $(PATCHED_SYNTH)/sources.f tools/equiv.sh
+
+$(ECO_TOP_BUILD)/equiv_final/passed: $(ECO_TOP_BUILD)/equiv_final.stamp
+	@rm -f $@
+	SYNTH=$(SYNTH) EQUIV=$(EQUIV) THREADS=$(THREADS) \
+	    tools/equiv.sh ddc_top $(ECO_TOP_BUILD)/final.v $(PATCHED_SYNTH) $(ECO_TOP_BUILD)/equiv_final
+	@touch $@
+
+HELP_TARGETS += eco-top-flat equiv-eco-top
+.PHONY: eco-top-flat equiv-eco-top
+
+eco-top-flat: $(ECO_TOP_BUILD)/final_flat.oas
+
+equiv-eco-top: $(ECO_TOP_BUILD)/equiv_final/passed
 
 # Refusals of the stage
 # Each bad edit list must stop the stage before it edits anything, with its refusal in the log.

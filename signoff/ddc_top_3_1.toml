@@ -29,3 +29,8 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The edit list touches 14 nets (plan, "Release 3.1: pair targets")
+[[goal]]
+figure = "nets_rerouted"
+max = 14
