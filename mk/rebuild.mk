@@ -10,6 +10,7 @@ RELEASE_COMMIT_1.1 := d67ea7e
 RELEASE_COMMIT_2.0 := 7ad18cd
 RELEASE_COMMIT_2.1 := a5d825f
 RELEASE_COMMIT_2.2 := 9622849
+RELEASE_COMMIT_3.0 := 467a6af
 RELEASE ?=
 RELEASE_RUN ?= rebuild-$(RELEASE)
 RELEASE_DIR := build/release-$(RELEASE)
@@ -19,7 +20,7 @@ RELEASE_THREADS ?= 8
 # build folder, then compare its sign-off figures with those recorded at its commit
 rebuild-release:
 	@test -n "$(RELEASE_COMMIT_$(RELEASE))" \
-	  || { echo "rebuild-release: RELEASE must be one of 1.0 1.1 2.0 2.1 2.2, not '$(RELEASE)'"; exit 1; }
+	  || { echo "rebuild-release: RELEASE must be one of 1.0 1.1 2.0 2.1 2.2 3.0, not '$(RELEASE)'"; exit 1; }
 	@echo "rebuild-release: release $(RELEASE) from commit $(RELEASE_COMMIT_$(RELEASE)) in $(RELEASE_DIR)"
 	@if [ -e $(RELEASE_DIR) ]; then git worktree remove --force $(RELEASE_DIR) || rm -rf $(RELEASE_DIR); fi
 	@git worktree prune
