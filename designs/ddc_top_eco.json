@@ -52,7 +52,7 @@
       "+test=agc",
       "+test=ready",
       "+test=tapsel",
-      "+test=config",
+      "+test=config+pairs",
       "+test=loss",
       "+test=headers",
       "+test=reset",
