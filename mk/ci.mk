@@ -4,7 +4,8 @@ CI_OUT := build/ci
 
 HELP_TARGETS += ci
 
-.PHONY: ci ci-checks ci-units ci-function ci-flows ci-function-top ci-function-tuner ci-flow-tuner ci-early-top
+.PHONY: ci ci-checks ci-units ci-function ci-flows ci-function-top ci-function-tuner ci-function-top-eco ci-flow-tuner \
+	ci-early-top
 
 # Cores for each sign-off run and threads for each layout or synthesis step in CI
 # Four groups share three make slots: the sign-off runs of bench, mutants and coverage, one
@@ -16,15 +17,17 @@ CI_SIGNOFF_CORES ?= 8
 CI_THREADS ?= 4
 
 # Run the groups side by side, keep going past a failure, and fail at the end
+# The patched sources and their cases are made first, because three groups read them.
 ci:
 	@mkdir -p $(CI_OUT)
 	@echo "ci: started $$(date -u +%H:%M:%S) with $(CI_SIGNOFF_CORES) cores a sign-off run and $(CI_THREADS) threads a step"
+	$(MAKE) --no-print-directory eco-cases
 	$(MAKE) --no-print-directory -k -j3 -O THREADS=$(CI_THREADS) ci-function ci-checks ci-units ci-flows
 	@echo "ci: passed $$(date -u +%H:%M:%S)"
 
-# The sign-off runs of both levels, one at a time
+# The sign-off runs of both levels and of the 3.1 top, one at a time
 ci-function:
-	$(MAKE) --no-print-directory -k -j1 ci-function-top ci-function-tuner
+	$(MAKE) --no-print-directory -k -j1 ci-function-top ci-function-tuner ci-function-top-eco
 
 # Layout and constraints
 ci-flows:
@@ -32,9 +35,10 @@ ci-flows:
 
 # Own checks that need no layout
 ci-checks: model-test cases-check bench-mutants-check check-floorplan-selftest check-ntaps latency supply-sources-selftest ir-stack-selftest \
-	lef-pins-selftest pin-table-place-check doc-check doc-check-selftest library-timing-selftest check-spares-selftest
+	lef-pins-selftest pin-table-place-check doc-check doc-check-selftest library-timing-selftest check-spares-selftest \
+	eco-model-test eco-mutants-selftest mask-xor-selftest
 
-ci-units: unit-front unit-fir unit-fir-mutants unit-config unit-power unit-top
+ci-units: unit-front unit-fir unit-fir-mutants unit-config unit-power unit-top eco-unit-decoder
 
 # Bench, mutants and coverage at both levels
 ci-function-top:
@@ -42,6 +46,10 @@ ci-function-top:
 
 ci-function-tuner:
 	signoff run -j $(CI_SIGNOFF_CORES) signoff/ddc_tuner.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function-tuner
+
+# The 3.1 top's design, bench, mutants and coverage, on the patched sources and their cases
+ci-function-top-eco: eco-cases
+	signoff run -j $(CI_SIGNOFF_CORES) $(RELEASE_TOP_CONFIG) --only design,bench,mutants,coverage --out $(CI_OUT)/function-top-eco
 
 # Tuner through global placement, its equivalence, spares, floorplan and early sign-off
 # The equivalence proof reads the stitched netlist, so the chains are checked on that stage too.

@@ -17,9 +17,12 @@ FLAT_CELL_LIBS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 # Sign-off's own extraction gives max RC for the slow corner and min RC for the fast one. Without
 # it, or where it is older than the level's final DEF, the level's one SPEF from the router serves
 # both corners.
-flat_signoff_spef = build/signoff/$(1)/parasitics/$(2).spef
-flat_spef = $(or $(shell test $(call flat_signoff_spef,$(1),$(2)) -nt build/$(1)/final.def \
-	&& echo $(call flat_signoff_spef,$(1),$(2))),build/$(1)/final.spef)
+# The top's are those of the released top.
+flat_signoff_dir = $(if $(filter ddc_top,$(1)),$(RELEASE_TOP_SIGNOFF),build/signoff/$(1))
+flat_build_dir = $(if $(filter ddc_top,$(1)),$(RELEASE_TOP_BUILD),build/$(1))
+flat_signoff_spef = $(call flat_signoff_dir,$(1))/parasitics/$(2).spef
+flat_spef = $(or $(shell test $(call flat_signoff_spef,$(1),$(2)) -nt $(call flat_build_dir,$(1))/final.def \
+	&& echo $(call flat_signoff_spef,$(1),$(2))),$(call flat_build_dir,$(1))/final.spef)
 FLAT_SPEF_slow = slow_1p08V_125C
 FLAT_SPEF_fast = fast_1p32V_m40C
 
@@ -28,13 +31,13 @@ FLAT_SPEF_fast = fast_1p32V_m40C
 # placement estimate. FLAT_TOP=placed, grt or routed chooses one, where grt is the top after its
 # clock tree and global routing, still with placement estimates.
 ifndef FLAT_TOP
-FLAT_TOP := $(if $(wildcard build/ddc_top/final.v),routed,placed)
+FLAT_TOP := $(if $(wildcard $(RELEASE_TOP_BUILD)/final.v),routed,placed)
 endif
 FLAT_TOP_DB_placed := build/ddc_top/4_place.odb
 FLAT_TOP_DB_grt := build/ddc_top/7_grt.odb
 FLAT_TOP_NETLIST_placed := build/ddc_top/4_place.v
 FLAT_TOP_NETLIST_grt := $(FLAT_BUILD)/top_grt.v
-FLAT_TOP_NETLIST_routed ?= build/ddc_top/final.v
+FLAT_TOP_NETLIST_routed ?= $(RELEASE_TOP_BUILD)/final.v
 FLAT_ESTIMATE_SPEF := $(FLAT_BUILD)/top_$(FLAT_TOP).spef
 
 # The routed top's parasitics are looked up under build/ and build/signoff/ by this name

@@ -11,12 +11,12 @@ HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
 RUN ?=
 
 # Release
-HANDOFF_RELEASE := 3.0
+HANDOFF_RELEASE := 3.1
 # A hand-off from a checkout with uncommitted changes is a draft, and only HANDOFF_DRAFT=1 writes one
 HANDOFF_DRAFT ?=
-HANDOFF_TOP_BUILD := build/ddc_top
-HANDOFF_TOP_SIGNOFF := build/signoff/ddc_top
-HANDOFF_DATABASE_ddc_top ?= $(HANDOFF_TOP_BUILD)/8_route.odb
+HANDOFF_TOP_BUILD := $(RELEASE_TOP_BUILD)
+HANDOFF_TOP_SIGNOFF := $(RELEASE_TOP_SIGNOFF)
+HANDOFF_DATABASE_ddc_top ?= $(HANDOFF_TOP_BUILD)/eco.odb
 HANDOFF_FLAT_REPORTS_DIR ?= build/flat
 HANDOFF_BUDGET_TABLE ?= $(BUDGET_TABLE_OUT)
 
@@ -165,7 +165,7 @@ HANDOFF_FILES := \
 # Steps before collecting
 # The views are built by their own targets, which restart nothing that sign-off checked, and the
 # files must be those that sign-off checked.
-HANDOFF_BUILD := gds-top gds-top-flat views-tuner views-top
+HANDOFF_BUILD := eco-top eco-top-flat views-tuner views-top
 HANDOFF_SIGNOFF_REPORTS := build/signoff/ddc_tuner/report.json $(HANDOFF_TOP_SIGNOFF)/report.json
 HANDOFF_SIGNED := $(HANDOFF_GDS_ddc_top) $(HANDOFF_TOP_BUILD)/final.def $(HANDOFF_GDS_ddc_tuner) \
 	$(HANDOFF_TUNER_VIEWS)/ddc_tuner.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TUNER_VIEWS)/ddc_tuner_$(corner).lib)

@@ -6,7 +6,7 @@ IR_STACK_CHECK := scripts/ir_stack.py
 IR_STACK_BUILD ?= build/ir_stack
 IR_STACK_CASES := tests/cases/ir_stack
 IR_STACK_TUNER ?= build/signoff/ddc_tuner/ir
-IR_STACK_TOP ?= build/signoff/ddc_top/ir
+IR_STACK_TOP ?= $(RELEASE_TOP_SIGNOFF)/ir
 IR_STACK_OPTIONS ?=
 
 .PHONY: ir-stack ir-stack-selftest

@@ -7,7 +7,7 @@ HELP_TARGETS += latency-netlist clock-report
 # Sample bus and AGC loop latency
 # The netlists are never made from here, so a missing one fails the run.
 LATENCY_BUILD ?= build/netcheck/latency
-LATENCY_TOP_NETLIST ?= build/ddc_top/final.v
+LATENCY_TOP_NETLIST ?= $(RELEASE_TOP_BUILD)/final.v
 LATENCY_TUNER_NETLIST ?= build/ddc_tuner/final.v
 
 latency-netlist:
@@ -20,7 +20,7 @@ CLOCK_BUILD ?= build/clock
 CLOCK_SCRIPT := scripts/clock_report.tcl
 CLOCK_LEVELS := tuner top flat
 CLOCK_TUNER_NETLIST ?= build/ddc_tuner/final.v
-CLOCK_TOP_NETLIST ?= build/ddc_top/final.v
+CLOCK_TOP_NETLIST ?= $(RELEASE_TOP_BUILD)/final.v
 CLOCK_TUNER_SPEF ?= $(call flat_spef,ddc_tuner,$(FLAT_SPEF_slow))
 CLOCK_TOP_SPEF ?= $(call flat_spef,ddc_top,$(FLAT_SPEF_slow))
 CLOCK_TUNER_VIEW ?= build/ddc_tuner/ddc_tuner_slow.lib

@@ -17,14 +17,14 @@ LIBTIME_PYTHON := $(or $(PYTHON_EXE),python3)
 
 # Routed netlists and sign-off's extraction of each corner
 LIBTIME_NETLIST_ddc_tuner ?= build/ddc_tuner/final.v
-LIBTIME_NETLIST_ddc_top ?= build/ddc_top/final.v
+LIBTIME_NETLIST_ddc_top ?= $(RELEASE_TOP_BUILD)/final.v
 LIBTIME_SPEF_NAME_slow := slow_1p08V_125C
 LIBTIME_SPEF_NAME_typ := typ_1p20V_25C
 LIBTIME_SPEF_NAME_fast := fast_1p32V_m40C
 LIBTIME_SIGNOFF_ddc_tuner ?= build/signoff/ddc_tuner
-LIBTIME_SIGNOFF_ddc_top ?= build/signoff/ddc_top
+LIBTIME_SIGNOFF_ddc_top ?= $(RELEASE_TOP_SIGNOFF)
 LIBTIME_DEF_ddc_tuner ?= build/ddc_tuner/final.def
-LIBTIME_DEF_ddc_top ?= build/ddc_top/final.def
+LIBTIME_DEF_ddc_top ?= $(RELEASE_TOP_BUILD)/final.def
 libtime_spef = $(LIBTIME_SIGNOFF_$(1))/parasitics/$(LIBTIME_SPEF_NAME_$(2)).spef
 LIBTIME_CELL_LIBS_platform := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 LIBTIME_CELL_LIBS_kit :=

@@ -15,7 +15,7 @@ PIN_TABLE_MASTER := ddc_tuner
 # missing file, and on a top LEF older than the DEF, which would be that of an earlier layout.
 PIN_TABLE_TOP_LEF ?= $(TOP_VIEWS_OUT)/ddc_top.lef
 PIN_TABLE_TUNER_LEF ?= $(TUNER_BUILD)/ddc_tuner.lef
-PIN_TABLE_TOP_DEF ?= $(TOP_BUILD)/final.def
+PIN_TABLE_TOP_DEF ?= $(RELEASE_TOP_BUILD)/final.def
 
 # Release 1.1
 # The tables come from a rebuild of the release from its commit (make rebuild-release

@@ -2,7 +2,7 @@
 
 SCAN_BUILD ?= build/scan
 SCAN_TUNER_NETLIST ?= build/ddc_tuner/final.v
-SCAN_TOP_NETLIST ?= build/ddc_top/final.v
+SCAN_TOP_NETLIST ?= $(RELEASE_TOP_BUILD)/final.v
 SCAN_FLOW_REPORT ?=
 XCHECK_RTL_ROOT ?=
 XCHECK_RTL_LEVELS ?= tuner top

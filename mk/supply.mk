@@ -4,7 +4,7 @@ HELP_TARGETS += supply-sources supply-sources-check supply-sources-selftest
 
 SUPPLY_SCRIPT := scripts/supply_sources.py
 SUPPLY_CASES := tests/cases/supply_sources
-SUPPLY_DEF ?= build/ddc_top/final.def
+SUPPLY_DEF ?= $(RELEASE_TOP_BUILD)/final.def
 SUPPLY_CONFIG ?= signoff/parts/ddc_top.toml
 
 .PHONY: supply-sources supply-sources-check supply-sources-selftest

@@ -33,11 +33,11 @@ $(foreach view,$(TOP_MODE_VIEWS),$(1)/ddc_top_$(view).lib): $(1)/ddc_top_%.lib: 
 	$$(call top_view,$$*,$(1),$(2),$(3),TUNER_VIEW=$$(call top_tuner_view,$$*))
 endef
 
-# Release 1.0 top
-TOP_VIEWS_OUT ?= $(TOP_BUILD)
-TOP_VIEW_DATABASE ?= $(TOP_BUILD)/8_route.odb
-TOP_VIEW_SPEF ?= $(TOP_BUILD)/final.spef
+# Released top, from the ECO's database
+TOP_VIEWS_OUT ?= $(RELEASE_TOP_BUILD)
+TOP_VIEW_DATABASE ?= $(RELEASE_TOP_BUILD)/eco.odb
+TOP_VIEW_SPEF ?= $(RELEASE_TOP_BUILD)/final.spef
 
-$(eval $(call top_view_rules,$(TOP_VIEWS_OUT),$(TOP_VIEW_DATABASE),$(TOP_VIEW_SPEF),$(TOP_BUILD)/final.spef))
+$(eval $(call top_view_rules,$(TOP_VIEWS_OUT),$(TOP_VIEW_DATABASE),$(TOP_VIEW_SPEF),$(RELEASE_TOP_BUILD)/final.spef))
 
 views-top: $(TOP_VIEWS_OUT)/ddc_top.lef $(foreach view,$(TOP_MODE_VIEWS),$(TOP_VIEWS_OUT)/ddc_top_$(view).lib)

@@ -343,6 +343,7 @@ eco_log "[llength $neighbours] other nets' wires moved by the router[expr {[llen
 
 # Save the layout before extraction, which drops the router's patches
 write_db $out/eco.odb
+write_def $out/eco.def
 write_def $out/final.def
 write_verilog -remove_cells $fill_cells $out/final.v
 if {$power_netlist} {
