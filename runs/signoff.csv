@@ -14,6 +14,21 @@ ddc_top,setup_slack_ns,1.15713
 ddc_top,synth_cells,7367
 ddc_top,timed_endpoints,11179
 ddc_top,wire_length_um,1.15034e+06
+ddc_top-3.1,bench_cycles,11700
+ddc_top-3.1,bench_cycles_per_sample,10
+ddc_top-3.1,cell_area_um2,210343
+ddc_top-3.1,core_area_um2,1.06674e+06
+ddc_top-3.1,die_area_um2,5.1036e+06
+ddc_top-3.1,excepted_endpoints,3358
+ddc_top-3.1,exceptions,8
+ddc_top-3.1,hold_slack_ns,0.090638
+ddc_top-3.1,max_delays_ns,16.9
+ddc_top-3.1,period_ns,9.76562
+ddc_top-3.1,power_mw,90.7133
+ddc_top-3.1,setup_slack_ns,1.15713
+ddc_top-3.1,synth_cells,7333
+ddc_top-3.1,timed_endpoints,11179
+ddc_top-3.1,wire_length_um,1.1518e+06
 ddc_tuner,bench_cycles,11700
 ddc_tuner,bench_cycles_per_sample,10
 ddc_tuner,cell_area_um2,438080
