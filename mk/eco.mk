@@ -148,3 +148,29 @@ eco-estimate:
 			|| { echo "eco-estimate: $$revision $$corner failed, log in $$out.log"; exit 1; }; \
 		cat $$out.txt; \
 	done; done
+
+# Extracted timing of the touched paths, on the 3.0 start and on the ECO layout, under both
+# library revisions, with the tuner's views that make library-timing writes
+PATHS_BUILD := build/eco-paths
+PATHS_START_NETLIST ?= $(TOP_BUILD)/final.v
+PATHS_START_SIGNOFF ?= build/signoff/ddc_top
+PATHS_ECO_SIGNOFF ?= $(RELEASE_TOP_SIGNOFF)
+paths_spef = $(1)/parasitics/$(if $(filter slow,$(2)),slow_1p08V_125C,fast_1p32V_m40C).spef
+
+HELP_TARGETS += eco-paths
+.PHONY: eco-paths
+
+eco-paths:
+	@mkdir -p $(PATHS_BUILD)
+	@test -s $(PATHS_START_NETLIST) || { echo "eco-paths: no netlist of the start, $(PATHS_START_NETLIST)"; exit 1; }
+	@for layout in start eco; do for revision in platform kit; do for corner in slow fast; do \
+		out=$(PATHS_BUILD)/$${layout}_$${revision}_$$corner; \
+		if [ $$layout = start ]; then netlist=$(PATHS_START_NETLIST); signoff=$(PATHS_START_SIGNOFF); \
+		else netlist=$(ECO_TOP_BUILD)/final.v; signoff=$(PATHS_ECO_SIGNOFF); fi; \
+		spef=$$signoff/parasitics/$$(test $$corner = slow && echo slow_1p08V_125C || echo fast_1p32V_m40C).spef; \
+		PATHS_NETLIST=$$netlist PATHS_SPEF=$$spef PATHS_EDITS=$(ECO_TOP_EDITS) PATHS_REVISION=$$revision \
+			PATHS_CORNER=$$corner PATHS_TUNER_LIB=$(LIBTIME_BUILD)/$$revision/ddc_tuner_$$corner.lib \
+			PATHS_OUT=$$out.txt THREADS=$(THREADS) $(PNR) flow/eco/paths.tcl $$out.log > /dev/null 2>&1 \
+			|| { echo "eco-paths: $$layout $$revision $$corner failed, log in $$out.log"; exit 1; }; \
+		cat $$out.txt; \
+	done; done; done
