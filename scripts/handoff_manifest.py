@@ -33,6 +33,10 @@ RELEASES = {
             "cells for metal-only ECOs, and the top's hold is repaired against both cell library "
             "revisions rather than with a blanket margin. Outlines, pins and the tuners' places are "
             "those of release 1.1."),
+    "3.1": ("The tuner is that of release 3.0. The top is a metal-only ECO of the routed 3.0 top: "
+            "targets 6 and 7 of the configuration decoder write the tuner pairs 0 and 1 and 2 and 3, "
+            "made from spare cells, with every base layer, pin and the clock tree as in 3.0. "
+            "Outlines, pins and the tuners' places are those of release 1.1."),
 }
 
 
