@@ -174,3 +174,17 @@ eco-paths:
 			|| { echo "eco-paths: $$layout $$revision $$corner failed, log in $$out.log"; exit 1; }; \
 		cat $$out.txt; \
 	done; done; done
+
+# Picture of the 3.1 ECO's nets around the decoder and spare group 11
+ECO_PICTURE_AREA ?= 2490 920 2700 1050
+
+HELP_TARGETS += eco-picture
+.PHONY: eco-picture
+
+eco-picture: $(ECO_TOP_BUILD)/final.def
+	QT_QPA_PLATFORM=offscreen LEFS="$(abspath $(TOP_LEFS))" DEF=$(ECO_TOP_BUILD)/final.def ECO_EDITS=$(ECO_TOP_EDITS) \
+	    AREA="$(ECO_PICTURE_AREA)" IMAGE=$(ECO_TOP_BUILD)/pairs.png WIDTH=1200 \
+	    openroad -gui -no_splash -threads $(THREADS) flow/eco/picture.tcl > $(ECO_TOP_BUILD)/picture.log 2>&1 \
+	    || { tail -20 $(ECO_TOP_BUILD)/picture.log; exit 1; }
+	@test -s $(ECO_TOP_BUILD)/pairs.png || { echo "picture: $(ECO_TOP_BUILD)/pairs.png was not written"; exit 1; }
+	@echo "picture: wrote $(ECO_TOP_BUILD)/pairs.png"
