@@ -84,7 +84,8 @@ $(ECO_TOP_BUILD)/final_flat.oas: $(ECO_TOP_BUILD)/final.gds flow/common/flatten.
 	$(TOP_PYTHON) flow/common/flatten.py --gds $(ECO_TOP_BUILD)/final.gds --top ddc_top --out $@
 
 # Equivalence of the ECO netlist with the patched RTL's synthesis
-$(ECO_TOP_BUILD)/equiv_final.stamp: eco-force $(ECO_TOP_BUILD)/final.v $(PATCHED_NETLIST)
+# mk/eco_src.mk is read after this file, so the patched synthesis is named by its target.
+$(ECO_TOP_BUILD)/equiv_final.stamp: eco-force $(ECO_TOP_BUILD)/final.v synth-eco
 	@scripts/content_stamp.sh $@ $(ECO_TOP_BUILD)/final.v $(PATCHED_SYNTH)/sources.f tools/equiv.sh
 
 $(ECO_TOP_BUILD)/equiv_final/passed: $(ECO_TOP_BUILD)/equiv_final.stamp
