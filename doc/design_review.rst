@@ -596,7 +596,7 @@ came with a failing case, and the section was changed as the fix column says.
      - Done. The section gives seven and three, and which loads each tie
        keeps.
      - ``make check-spares-eco`` on the 3.1 layout passes with the edit list
-       (run ``release_8``, planned).
+       (run ``release_8``).
    * - H2
      - The section said that all four a21oi cells form the complement of
        their mask bit. ``_0866_`` has ~tuner_word on B1 and gives bit 1 under
@@ -649,7 +649,7 @@ came with a failing case, and the section was changed as the fix column says.
      - Done. The section says so. Sign-off times shift at every corner, and
        the scan shift simulation runs on the 3.1 netlist.
      - Sign-off's ``slack`` in mode shift and ``make scan-shift-top`` on the
-       3.1 netlist (runs ``pairs_eco_1``, ``release_8``, planned).
+       3.1 netlist (runs ``pairs_eco_1`` and ``release_8``).
    * - H8
      - The task asks for each new wire's delay. The estimate gives changes of
        slack only, and no slew, load or fanout for the touched nets;
@@ -666,7 +666,7 @@ came with a failing case, and the section was changed as the fix column says.
      - Done. The configuration has ``nets_rerouted`` at most 14, and
        ``check_spares.py`` takes the edit list in ``make signoff``.
      - Sign-off's goals and ``make check-spares-top`` with the edit list (run
-       ``release_8``, planned).
+       ``release_8``).
    * - H10
      - The section did not say whether the count of 14 nets is the stage's
        list or sign-off's ``nets_rerouted``, which may count neighbours that
@@ -704,7 +704,7 @@ came with a failing case, and the section was changed as the fix column says.
      - Done. The section gives the measure (origin to origin, Manhattan) and
        each spare's range to every cell on its nets.
      - The 3.1 layout's DEF, read by the spare check's reach (run
-       ``release_8``, planned).
+       ``release_8``).
    * - H15
      - The section named no patch of the model, case generator or bench, nor
        the runs that carry the task's six scenes; the 3.0 model fails on
@@ -719,7 +719,7 @@ came with a failing case, and the section was changed as the fix column says.
      - low
      - Done. The section lists each target with the run that checks it on
        3.1.
-     - Run ``release_8`` (planned).
+     - Run ``release_8``.
    * - H17
      - The section called ``rtl`` a proof, but it rests points that it cannot
        decide on random runs.
@@ -736,7 +736,7 @@ came with a failing case, and the section was changed as the fix column says.
        3.0's (``eco/pair_targets.start``), and 3.0 is rebuilt once and
        compared with ``release_7``.
      - ``make signoff`` from a clean clone and ``make rebuild-release
-       RELEASE=3.0`` (runs ``release_8``, ``rebuild_9``, planned).
+       RELEASE=3.0`` (runs ``release_8`` and ``rebuild_9``).
    * - H19
      - The section did not say that the spare check must be seen failing on
        an ECO layout that uses a spare its list does not name.

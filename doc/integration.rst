@@ -7,9 +7,34 @@ reset, one supply pair fed at the block's edges and a keep-out on its west edge
 that holds the chip's process monitor. The LEF in the hand-off is the reference
 for every coordinate, and the Liberty models for every timing figure. The
 figures below name the run that made them, and the run records are in
-``runs/``. Release 3.0 is run ``release_7``, release 2.2 run ``release_6``,
+``runs/``. Release 3.1 is run ``release_8``, release 3.0 run ``release_7``, release 2.2 run ``release_6``,
 release 2.1 run ``release_5``, release 2.0 run ``release_4``, release 1.1 run
 ``release_3`` and release 1.0 run ``release_2``.
+
+Release 3.1 is a metal-only ECO of the 3.0 top, and changes one function of
+the configuration decoder. What changes for you:
+
+* Command words with target 6 now write tuners 0 and 1, and target 7 tuners 2
+  and 3, with the broadcast's rules: each tuner of the pair takes every word
+  once, ``cfg_ready`` stays low until both have, and the other pair's tuners
+  see nothing (interface document, section "Configuration packets"). A write
+  of 5 words to tuners 0 and 1 at 0x400 has the command word
+  ``32'hD000_0534``. Up to 3.0 these targets were reserved, and such a command
+  word was rejected; configuration software that sent one, with a correct
+  CRC and a count above 0, now writes a pair of tuners. Every other target,
+  register and outcome is as in 3.0.
+* The top's files are new: GDS, the flat OASIS layout, LEF, Liberty, netlist,
+  SPEF and its resolved constraints, all from the ECO layout. The abstract
+  keeps its size and every pin shape, the clock insertion delay and the
+  timing of every port are those of 3.0, and the block draws the same
+  90.71 mW. The tuner's files are those of 3.0.
+* The top's netlist has five fewer free spare cells (group 11's two NAND
+  gates, an inverter, a NOR gate and the AND-OR-invert now serve the decoder),
+  and one decoder gate, ``u_decoder._0581_``, that drives nothing.
+* A metal-only spin of 3.0 wafers needs eight masks: Via1, Metal2, Via2,
+  Metal3, Via3, Metal4, Via4 and Metal5. Every layer below Metal1, Metal1
+  itself, TopVia1, TopMetal1, TopVia2 and TopMetal2 are those of 3.0
+  (``make mask-xor``, run ``release_8``).
 
 Release 3.0 changes nothing at the block's pins or in its function: the RTL,
 the constraints, the outline, pins, supply pins, keep-out and the tuners' places
@@ -101,8 +126,10 @@ tuner's model written under the same revision and corner) and the flat design
 under both revisions, at the three corners and in both modes, each from
 sign-off's extraction of the layout. The hand-off holds its table as
 ``reports/library_timing.rst`` and the worst path of each level and revision
-in ``reports/library_timing.txt``. In release 3.0, slack in ns (run
-``release_7``):
+in ``reports/library_timing.txt``. In release 3.1, slack in ns (run
+``release_8``). It equals release 3.0's (run ``release_7``) in every figure
+but the fast corner's functional setup under the kit at the top and flat,
++2.958 ns against +2.957 ns:
 
 =========  ======  =====  ==============  =============  =========  ========
 Level      Corner  Mode   platform setup  platform hold  kit setup  kit hold
@@ -117,13 +144,13 @@ ddc_top    slow    func   +1.157          +0.306         +0.850     +0.289
 ddc_top    slow    shift  +3.918          +0.306         +3.880     +0.289
 ddc_top    typ     func   +2.382          +0.174         +2.282     +0.161
 ddc_top    typ     shift  +6.992          +0.174         +6.965     +0.162
-ddc_top    fast    func   +3.037          +0.090         +2.957     +0.076
+ddc_top    fast    func   +3.037          +0.090         +2.958     +0.076
 ddc_top    fast    shift  +8.774          +0.090         +8.753     +0.076
 flat       slow    func   +0.757          +0.296         +0.461     +0.263
 flat       slow    shift  +3.057          +0.296         +2.982     +0.263
 flat       typ     func   +2.382          +0.170         +2.282     +0.149
 flat       typ     shift  +6.526          +0.170         +6.471     +0.149
-flat       fast    func   +3.037          +0.090         +2.957     +0.076
+flat       fast    func   +3.037          +0.090         +2.958     +0.076
 flat       fast    shift  +8.481          +0.090         +8.440     +0.076
 =========  ======  =====  ==============  =============  =========  ========
 
@@ -174,6 +201,7 @@ Release  Platform (0.1.3)    Kit (0.1.4)         Worst path under the kit
 2.1      +0.700 ns           +0.305 ns           ``u_decoder`` AGC step to ``u_agc2.level_q``
 2.2      +0.706 ns           +0.401 ns           the tuners' FIR, ``pick_q[5]`` to ``pair_q[34]``
 3.0      +0.757 ns           +0.461 ns           the tuners' FIR, ``cache_word[1][29]`` to ``pair_i[31]``
+3.1      +0.757 ns           +0.461 ns           the same as 3.0
 =======  ==================  ==================  ===========================================
 
 If your flow reads the kit's revision, expect the block's setup slack about
@@ -368,14 +396,17 @@ Hand-off views
 ``make handoff RUN=NAME`` collects the views of the routed and signed-off
 levels in ``build/handoff/``, with ``MANIFEST.rst``, which names every file,
 its size and checksum, the release, the run and the commit. The release that
-it names is the one that ``HANDOFF_RELEASE`` in ``mk/handoff.mk`` sets (3.0 in
-run ``release_7``), and it names a commit only for a checkout without changes;
+it names is the one that ``HANDOFF_RELEASE`` in ``mk/handoff.mk`` sets (3.1 in
+run ``release_8``), and it names a commit only for a checkout without changes;
 from one with changes, ``HANDOFF_DRAFT=1`` writes a manifest marked as a
 draft. ``reports/pin_table.txt`` in it shows both abstracts' sizes
-and every pin shape, and the tuners' places, equal to 1.1's. Releases 2.2,
-2.1, 2.0, 1.1 and 1.0 are rebuilt from their commits with ``make
-rebuild-release``; the rebuild of 2.2 gave a hand-off whose files equal run
-``release_6``'s but for dates (run ``rebuild_8``).
+and every pin shape, and the tuners' places, equal to 1.1's. Releases 3.0,
+2.2, 2.1, 2.0, 1.1 and 1.0 are rebuilt from their commits with ``make
+rebuild-release``; the rebuild of 3.0 gave a hand-off whose files equal run
+``release_7``'s but for dates and tool timings (run ``rebuild_9``), and that
+of 2.2 one equal to run ``release_6``'s but for dates (run ``rebuild_8``).
+In release 3.1 the top's files come from the ECO layout
+(``build/eco-top``) and its sign-off (``build/signoff/ddc_top-3.1``).
 
 =================  ====================================================================
 Folder             Content
@@ -406,8 +437,8 @@ For a flat timing run of the chip, read the top's netlist with the tuner's
 netlist in all four instances, and each level's SPEF, the tuner's once for each
 instance path. Flat timing of both levels in ``func`` gives +0.757 ns
 of setup slack (inside the tuners) and +0.090 ns of hold slack (at the top),
-and every tuner port lies inside its budgets, which release 3.0 left as they
-were (run ``release_7``).
+and every tuner port lies inside its budgets, which releases 3.0 and 3.1 left
+as they were (runs ``release_7`` and ``release_8``).
 
 What sign-off did not check
 ---------------------------
@@ -419,7 +450,7 @@ What sign-off did not check
   without cell delays.
 * The equivalence of RTL and netlist is a full proof only in part: 249 of the
   tuner's 10,891 compare points (the FIR's multiply and accumulate among them)
-  rest on 20,000 random cycles in run ``release_7``, and 46 of the top's 6,572
+  rest on 20,000 random cycles in runs ``release_7`` and ``release_8``, and 46 of the top's 6,572
   (the requantizer's multiplier).
 * Static IR drop only: no dynamic drop and no current density.
 * Each tuner's drop at the top counts at one point of the instance.

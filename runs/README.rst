@@ -45,10 +45,15 @@ top_setup_1        top timing       +1.157          0          +0.091       0   
 spares_1           both PASS        +1.157          0          +0.091       0         0       210,343 top
 eco_trial_1        ECO, 4 checks    n/a             n/a        n/a          n/a       0       no cell changed
 release_7          both PASS        +1.157          0          +0.091       0         0       clean rebuild
+pairs_estimate_1   top, estimate    +5.31 (est.)    0          +0.23 est.   n/a       n/a     edit list only
+pairs_eco_1        3.1 top PASS     +1.157          0          +0.091       0         0       210,343 top
+rebuild_9          both PASS        +1.157          0          +0.091       0         0       3.0 from its commit
+release_8          both PASS        +1.157          0          +0.091       0         0       clean rebuild
 =================  ===============  ==============  =========  ===========  ========  ======  ====================
 
 Areas are cell areas without fillers, except where marked. Hold at placement
 is before any repair.
 
 ``signoff.csv`` holds the figures of the last whole sign-off of each level,
-written by ``signoff run ... --record``.
+written by ``signoff run ... --record``; ``ddc_top-3.1`` is the 3.1 top's, and
+``ddc_top`` stays the 3.0 top's, which the 3.1 ECO starts from.
