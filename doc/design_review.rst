@@ -67,7 +67,7 @@ targets" before its first ECO run.
        ready periods could stay out of phase, and the link hung.
      - medium
      - Every tuner gets a private valid that clears once that tuner accepts
-       the word. The next link word is taken after all four accepted.
+       the word. The next tuner word is offered after all four accepted.
      - Bench run ``test=config``: a broadcast behind a tuner whose queue is
        full of tap writes. Passes.
    * - R6

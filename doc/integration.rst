@@ -323,8 +323,11 @@ fixed, but each channel's words come in the order of its samples.
 
 Four channels use 40% of the link. A FIFO of 256 words fills at one word every
 10 cycles, so from empty FIFOs the block rides out about 2,500 cycles (25 us)
-of ``out_ready`` low without loss. After a stall the FIFOs drain at about 0.6
-words per cycle.
+of ``out_ready`` low without loss. The link carries one word per cycle while
+three or four channels hold words, two thirds of that with two and one third
+with one, because a FIFO gives at most one word every 3 cycles. After a stall
+four channels therefore drain at about 0.6 words per cycle, one channel alone at
+about 0.24.
 
 A longer stall drops whole sample slots in every enabled channel alike. The
 first word written to each enabled channel after a gap is a loss marker. Its I

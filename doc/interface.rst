@@ -64,10 +64,14 @@ A word is transferred at each rising edge at which ``out_valid`` and
 taken, ``out_data`` and ``out_chan`` hold. ``out_valid`` may rise whether or not
 ``out_ready`` is high, and ``out_ready`` may change in any cycle.
 
-Each channel's words appear in the order of its samples. Between channels the
-framer serves the non-empty channel FIFOs in turn (round robin, from channel 0
-after reset, continuing after the channel last served). A receiver must sort
-the words by ``out_chan`` and must not depend on the interleaving.
+Each channel's words appear in the order of its samples. The framer moves a
+word from a channel FIFO into the output register, or into the skid buffer
+behind it while the output stalls, and that move serves the channel. It takes
+the next channel in turn after the one it took last (channel 0 first after
+reset) whose FIFO has a word ready. A FIFO has its next word ready 3 cycles
+after the framer took the previous one, so a channel with words waiting can be
+passed over meanwhile. A receiver must sort the words by ``out_chan`` and must
+not depend on the interleaving.
 
 A word whose I half is ``16'h8000`` (-32768) is a loss marker. The
 requantizer saturates symmetrically to plus or minus 32767, so no sample has
@@ -219,14 +223,55 @@ packet are never taken as a header unless one of them is the sync word followed
 by a word with a correct CRC.
 
 A write to all four tuners, or to a pair of them, is offered to each tuner of
-the target separately. The decoder takes the next word from the link once every
-tuner of the target has taken the current one. The tuners may take it in
-different cycles, and the tuners outside the target see nothing of the packet.
+the target separately. The tuners may take it in different cycles, and the
+tuners outside the target see nothing of the packet. The decoder offers the next
+tuner word only once every tuner of the target has taken the current one. While
+a tuner word waits, the decoder's input registers still take up to two more
+words from the link before ``cfg_ready`` falls.
 
 The pair targets serve upstream channels that are bonded in pairs and share
 their tap sets and settings. Target 6 writes tuners 0 and 1, and target 7 writes
 tuners 2 and 3. They hold from release 3.1 on. In earlier releases targets 6
 and 7 were reserved, and a command word with either was rejected.
+
+Latency
+~~~~~~~
+
+Edges are numbered as under "Sample input". Output k of a channel, its
+sample in slot k, rests on pairs up to 10k + 9 (plan, section "Channel FIR").
+Slot k arrives at the top after edge 10k + 27 + ``NTAPS``/4, which is the cycle
+in which "Loss and ordering" judges the room. With the FIFOs empty and
+``out_ready`` high, channel 0's word of slot k is at ``out_data`` after edge
+10k + 36 + ``NTAPS``/4.
+
+A data word transferred at edge w, with no earlier word still waiting for a
+tuner of its target in the hub or in the tuner's write queue, applies as
+follows, whatever its offset within the output period, its tuner or its
+target:
+
+================  ===============================================  =================
+Register          Applies                                          At ``NTAPS`` = 24
+================  ===============================================  =================
+frequency, phase  from pair w + 3 (the new frequency from the      pair w + 3
+                  step between that pair's two samples)
+tap set, enable   to output k when w <= 10k + 15                   w <= 10k + 15
+averaging         to the estimate of output k when                 w <= 10k + 26
+                  w <= 10k + 20 + ``NTAPS``/4
+AGC target        to the gain update from the estimate of output   w <= 10k + 36
+                  k when w <= 10k + 30 + ``NTAPS``/4
+AGC step, gain    the same, when w <= 10k + 31 + ``NTAPS``/4       w <= 10k + 37
+================  ===============================================  =================
+
+None of these figures is free. A word transferred while an earlier tuner word
+still waits applies later, by at most that wait.
+
+At the tuner's own ports, number the edges so that the tuner first samples
+``rst_n`` high at edge 2, as inside the top, so that pair n is the pair that it
+samples at ``smp_data`` at edge n + 2. With w the edge at which it samples
+``reg_valid`` high, the figures are three cycles later: frequency and phase from
+pair w, tap set and enable when w <= 10k + 18, averaging when
+w <= 10k + 23 + ``NTAPS``/4. ``iq_valid`` of output k is high after edge
+10k + 26 + ``NTAPS``/4.
 
 Top registers
 -------------
@@ -237,8 +282,8 @@ Top registers are written with target 5. Channel k uses addresses
 =========  ======  ============  =====  =================================================
 Address    Name    Bits          Reset  Meaning
 =========  ======  ============  =====  =================================================
-4k + 0     target  [15:0]        34816  AGC target: log2 of I^2 + Q^2 after the gain, at
-                                        the 20-bit scale, in units of 1/1024
+4k + 0     target  [15:0]        34816  AGC target, unsigned: log2 of I^2 + Q^2 after the
+                                        gain, at the 20-bit scale, in units of 1/1024
 4k + 1     step    [3:0]         4      AGC step: the loop adds the error times 2^-(step+1)
 4k + 2     gain    [16], [15:0]  0, 0   bit 16 selects the fixed gain in bits 15:0 (two's
                                         complement, log2 amplitude in units of 1/1024)
@@ -279,7 +324,8 @@ Channel enable
 The data path of every tuner runs from reset whether its channel is enabled or
 not, so the four channels keep a common sample timing. The enable takes effect
 at the next output boundary after the write leaves the tuner's write queue,
-which tap words ahead of it can hold for a few cycles, and only gates
+which tap words ahead of it can hold for a few cycles ("Latency" gives the
+output), and only gates
 ``iq_valid`` and ``pwr_valid``. A disabled channel writes nothing into its FIFO,
 does not update its AGC loop and takes no part in the loss decision.
 
@@ -295,15 +341,14 @@ Tap write into the active set                  It takes effect from the next FIR
                                                word. The output in progress may use the old
                                                or the new tap (the order is free).
 Tap set write against an output boundary       The set is sampled once at each boundary, so
-                                               every output uses exactly one set. A write in
-                                               the boundary cycle itself may apply to that
-                                               output or the next (the order is free).
+                                               every output uses exactly one set. "Latency"
+                                               gives the first output that a write reaches.
 Two tap set writes within one output period    The output uses whichever was in the register
                                                at its boundary. No output mixes sets.
 Broadcast or pair write against a stalled      Each tuner of the target takes the word
-tuner                                          exactly once. The link stalls until the last
-                                               of them takes it. The other tuners take
-                                               nothing.
+tuner                                          exactly once. The link stalls, after up to
+                                               two more words, until the last of them takes
+                                               it. The other tuners take nothing.
 Tuner write queue full                         ``reg_ready`` is low, the hub holds the word,
                                                and ``cfg_ready`` falls. No word is lost.
 Register write and tap write in one packet     They apply in packet order.
@@ -354,6 +399,9 @@ Port               Dir  Width  Meaning
 ``iq_valid`` is high for one cycle in every 10 once the channel is enabled.
 ``pwr_valid`` for the same sample follows ``iq_valid`` by exactly 4 cycles,
 the limit, so the AGC loop's gain from sample n reaches sample n + 1.
+
+A tuner takes ``smp_data`` from the second edge at which it samples ``rst_n``
+high, and ``reg_ready`` is high after that edge.
 
 Write port
 ~~~~~~~~~~

@@ -154,9 +154,10 @@ the channel delivers::
     if fixed:  G = clamp(fixed gain)
     else:      G = clamp(G + ((T - L - 2G) >>> (step + 1)))
 
-The output power is the estimate plus twice the gain, so ``T - L - 2G`` is the
-loop's error. With the step of ``2^-(step+1)`` a step setting of 0 settles in one
-update, and every setting is stable.
+``T`` is the channel's AGC target, unsigned. The output power is the estimate
+plus twice the gain, so ``T - L - 2G`` is the loop's error. With the step of
+``2^-(step+1)`` a step setting of 0 settles in one update, and every setting is
+stable.
 
 The requantizer applies ``G`` to the channel's next sample. With ``gi = G >>> 10``
 (-8 to 7), ``gf = G mod 1024`` and the mantissa table
@@ -179,27 +180,27 @@ The top distributes the samples, scales and buffers the four channels, and
 decodes the configuration link. Every unit is one module, and the layout flow
 finds each by its instance name.
 
-==================  ===================  =====  =====================  =====================  =====================
-Instance            Module               Level  Input rate             Output rate            Output width
-==================  ===================  =====  =====================  =====================  =====================
-``u_nco``           ``tuner_nco``        tuner  registers              2 phases per clock     16-bit cosine and sine
-``u_mixer``         ``tuner_mixer``      tuner  2 real per clock       2 complex per clock    18-bit I and Q
-``u_hb1``           ``halfband1``        tuner  2 complex per clock    1 per clock            18
-``u_hb2``           ``halfband2``        tuner  1 per clock            1 per 2 clocks         18
-``u_fir``           ``channel_fir``      tuner  1 per 2 clocks         1 per 10 clocks        20
-``u_tap_ram``       ``tap_ram``          tuner  1 access per clock     1 word per clock       32
-``u_power``         ``power_estimator``  tuner  1 per 10 clocks        1 per 10 clocks        16
-``u_config``        ``tuner_config``     tuner  1 word per clock       registers, tap writes  32
-``u_reset_sync``    ``reset_sync``       both   reset pin              released reset         1
-``u_sample_input``  ``sample_input``     top    1 pair per clock       1 pair per clock       24 + valid
-``u_hub``           ``tuner_hub``        top    1 pair per clock       4 pairs per clock      24 + valid each
-``u_tuner0..3``     ``ddc_tuner``        top    1 pair per clock       1 per 10 clocks        20-bit I and Q
-``u_requant``       ``requantizer``      top    4 x 1 per 10 clocks    4 x 1 per 10 clocks    16-bit I and Q
-``u_agc0..3``       ``agc_loop``         top    1 per 10 clocks        1 per 10 clocks        16-bit gain
-``u_fifo0..3``      ``channel_fifo``     top    1 per 10 clocks        up to 1 per clock      32
-``u_framer``        ``output_framer``    top    4 FIFOs                1 word per clock       32 + 2-bit tag
-``u_decoder``       ``config_decoder``   top    1 word per clock       1 word per clock       11 + 32
-==================  ===================  =====  =====================  =====================  =====================
+==================  ===================  =====  =====================  ======================  =====================
+Instance            Module               Level  Input rate             Output rate             Output width
+==================  ===================  =====  =====================  ======================  =====================
+``u_nco``           ``tuner_nco``        tuner  registers              2 phases per clock      16-bit cosine and sine
+``u_mixer``         ``tuner_mixer``      tuner  2 real per clock       2 complex per clock     18-bit I and Q
+``u_hb1``           ``halfband1``        tuner  2 complex per clock    1 per clock             18
+``u_hb2``           ``halfband2``        tuner  1 per clock            1 per 2 clocks          18
+``u_fir``           ``channel_fir``      tuner  1 per 2 clocks         1 per 10 clocks         20
+``u_tap_ram``       ``tap_ram``          tuner  1 access per clock     1 word per clock        32
+``u_power``         ``power_estimator``  tuner  1 per 10 clocks        1 per 10 clocks         16
+``u_config``        ``tuner_config``     tuner  1 word per clock       registers, tap writes   32
+``u_reset_sync``    ``reset_sync``       both   reset pin              released reset          1
+``u_sample_input``  ``sample_input``     top    1 pair per clock       1 pair per clock        24 + valid
+``u_hub``           ``tuner_hub``        top    1 pair per clock       4 pairs per clock       24 + valid each
+``u_tuner0..3``     ``ddc_tuner``        top    1 pair per clock       1 per 10 clocks         20-bit I and Q
+``u_requant``       ``requantizer``      top    4 x 1 per 10 clocks    4 x 1 per 10 clocks     16-bit I and Q
+``u_agc0..3``       ``agc_loop``         top    1 per 10 clocks        1 per 10 clocks         16-bit gain
+``u_fifo0..3``      ``channel_fifo``     top    1 per 10 clocks        up to 1 per 3 clocks    32
+``u_framer``        ``output_framer``    top    4 FIFOs                up to 1 word per clock  32 + 2-bit tag
+``u_decoder``       ``config_decoder``   top    1 word per clock       1 word per clock        11 + 32
+==================  ===================  =====  =====================  ======================  =====================
 
 The tuner has one parameter, ``NTAPS``, with the default and range given under
 "Channel FIR". It is never overridden at an instance, so the four copies share
