@@ -37,6 +37,6 @@ set_output_delay {*}$outside -min 0.0 $clocked_outputs
 # In test mode rst_n drives every register's reset directly. Bound its tree at the 12 ns
 # port budget of this mode.
 set_max_delay 12.0 -ignore_clock_latency -from [get_ports rst_n]
-# Drop the hold check of rst_n, which stays high while the chains shift and is never
-# switched against the shift clock.
+# Drop the hold check of rst_n, which stays high throughout test mode, in shift and capture
+# cycles alike, so no release of it is timed against clk in this mode.
 set_false_path -hold -from [get_ports rst_n]

@@ -47,8 +47,9 @@ set_output_delay {*}$outside -max 16.0 $channel_outputs
 set_output_delay {*}$outside -min 0.0 $channel_outputs
 
 # Reset
-# In test mode rst_n reaches every reset pin without the synchronizer. The tester changes it
-# on the shift clock, so it keeps an ordinary budget.
+# In test mode rst_n reaches every reset pin without the synchronizer. It stays high throughout
+# test mode, in shift and capture cycles alike, so no release of it is timed against clk here.
+# The ordinary budget only bounds its paths to the reset pins.
 set_input_delay {*}$outside -max 16.0 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.1 [get_ports rst_n]
 

@@ -82,8 +82,10 @@ In the functional mode ``scan_en`` and ``test_mode`` are held at 0, as the
 interface requires. In the shift mode both are held at 1, so every scan flop
 takes its chain input, every clock gate is open and ``rst_n`` reaches every reset
 pin without the synchronizer. ``rst_n`` is timed as an ordinary input in both
-modes, because the top drives it from its own synchronizer on ``clk`` and the
-tester changes it on the shift clock.
+modes. In the functional mode the top drives it from its own synchronizer on
+``clk``. In test mode it stays high throughout, in shift and capture cycles
+alike, so no release of it is timed against ``clk`` there, and the budget only
+bounds its paths to the reset pins.
 
 Derates of 5% early and late apply to cell and net delays. The clock has 0.3 ns
 of setup and 0.05 ns of hold uncertainty.

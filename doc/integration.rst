@@ -388,10 +388,12 @@ Chain      Through              Top flip-flops   Tuner chain    Length
 7          chain 1
 =========  ===================  ===============  =============  ==============
 
-In ``test_mode`` the ``rst_n`` pin drives every reset directly, so hold
-``rst_n`` high while you shift. Hold ``scan_en`` and ``test_mode`` low in
-operation. Only the shift rate is timed, so apply capture clocks at that rate
-too. The chains exist only in the netlist. In the RTL ``scan_out`` is tied low.
+In ``test_mode`` the ``rst_n`` pin drives every reset directly, and its release
+is not timed against ``clk`` in that mode, so hold ``rst_n`` high throughout
+test mode, in shift and capture cycles alike. Hold ``scan_en`` and
+``test_mode`` low in operation. Only the shift rate is timed, so apply capture
+clocks at that rate too. The chains exist only in the netlist. In the RTL
+``scan_out`` is tied low.
 
 Hand-off views
 --------------
