@@ -16,7 +16,7 @@ the configuration decoder. What changes for you:
 
 * Command words with target 6 now write tuners 0 and 1, and target 7 tuners 2
   and 3, with the broadcast's rules: each tuner of the pair takes every word
-  once, ``cfg_ready`` stays low until both have, and the other pair's tuners
+  once, the next tuner word waits until both have, and the other pair's tuners
   see nothing (interface document, section "Configuration packets"). A write
   of 5 words to tuners 0 and 1 at 0x400 has the command word
   ``32'hD000_0534``. Up to 3.0 these targets were reserved, and such a command
@@ -301,8 +301,9 @@ touching, so you configure the block in this order after each reset:
 #. Enable each channel through its tuner's enable register.
 
 The register map and the packet format are in the interface document. Words of
-one packet apply in order, and a tuner whose write queue is full lowers
-``cfg_ready`` until it has room, so you can send packets back to back. Tap
+one packet apply in order, and ``cfg_ready`` stays low while a tuner data word
+waits (interface document, section "Configuration packets"), so you can send
+packets back to back. Tap
 words take longer than register words, because they wait for free SRAM cycles.
 
 The data path runs from reset, and an enable takes effect at the next output

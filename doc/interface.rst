@@ -83,9 +83,9 @@ Configuration stream
 
 A word is transferred at each rising edge at which ``cfg_valid`` and
 ``cfg_ready`` are both high. ``cfg_ready`` comes straight from a register. It is
-low during reset and rises within 4 cycles after the logic leaves reset. It
-falls while the decoder cannot forward a data word, for example while a
-tuner's write queue is full.
+low during reset and rises within 4 cycles after the logic leaves reset. After
+that it is low only while a tuner data word waits in the decoder's input
+register (see "Configuration packets").
 
 Loss and ordering
 ~~~~~~~~~~~~~~~~~
@@ -226,8 +226,10 @@ A write to all four tuners, or to a pair of them, is offered to each tuner of
 the target separately. The tuners may take it in different cycles, and the
 tuners outside the target see nothing of the packet. The decoder offers the next
 tuner word only once every tuner of the target has taken the current one. While
-a tuner word waits, the decoder's input registers still take up to two more
-words from the link before ``cfg_ready`` falls.
+a tuner word waits, the decoder goes on taking every word that is not tuner
+data. The next tuner data word waits in the decoder's input register, at most
+one more word is taken behind it, and ``cfg_ready`` then stays low until the
+waiting word is offered.
 
 The pair targets serve upstream channels that are bonded in pairs and share
 their tap sets and settings. Target 6 writes tuners 0 and 1, and target 7 writes
@@ -244,8 +246,8 @@ in which "Loss and ordering" judges the room. With the FIFOs empty and
 ``out_ready`` high, channel 0's word of slot k is at ``out_data`` after edge
 10k + 36 + ``NTAPS``/4.
 
-A data word transferred at edge w, with no earlier word still waiting for a
-tuner of its target in the hub or in the tuner's write queue, applies as
+A data word transferred at edge w, with no earlier tuner word still waiting in
+the hub and none in the write queue of a tuner of its target, applies as
 follows, whatever its offset within the output period, its tuner or its
 target:
 
@@ -346,11 +348,14 @@ Tap set write against an output boundary       The set is sampled once at each b
 Two tap set writes within one output period    The output uses whichever was in the register
                                                at its boundary. No output mixes sets.
 Broadcast or pair write against a stalled      Each tuner of the target takes the word
-tuner                                          exactly once. The link stalls, after up to
-                                               two more words, until the last of them takes
-                                               it. The other tuners take nothing.
-Tuner write queue full                         ``reg_ready`` is low, the hub holds the word,
-                                               and ``cfg_ready`` falls. No word is lost.
+tuner                                          exactly once. The link stalls at the next
+                                               tuner data word, as "Configuration packets"
+                                               describes, until the last of them takes it.
+                                               The other tuners take nothing.
+Tuner write queue full                         ``reg_ready`` is low and the hub holds the
+                                               word. The link stalls at the next tuner data
+                                               word, as "Configuration packets" describes.
+                                               No word is lost.
 Register write and tap write in one packet     They apply in packet order.
 Top register write behind queued tuner words   The top write applies when the decoder takes it,
                                                which can be before earlier words reach a

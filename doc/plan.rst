@@ -1258,9 +1258,9 @@ Interface document, section                3.1 row
 "Configuration packets", rejection         a wrong CRC or a count of 0; no target is
                                            reserved
 "Configuration packets", pair writes       offered to each tuner of the target; the
-                                           link stalls until every one has taken the
-                                           word; the tuners outside the target see
-                                           nothing
+                                           next tuner word waits until every one has
+                                           taken the word; the tuners outside the
+                                           target see nothing
 "Tuner registers"                          written with targets 0 to 4, 6 and 7
 "Outcomes where requests meet"             broadcast or pair write against a stalled
                                            tuner: each tuner of the target takes the
@@ -1268,8 +1268,8 @@ Interface document, section                3.1 row
 =========================================  ==========================================
 
 A pair target follows the broadcast's rules. The decoder already offers a word
-to the tuners of a mask and holds the link until each has taken it, so the
-change is confined to two terms of ``config_decoder``: the command check
+to the tuners of a mask and holds the next tuner word until each has taken it,
+so the change is confined to two terms of ``config_decoder``: the command check
 loses its ``target <= 5`` term, and the tuner mask gives ``4'b0011`` for
 target 6 and ``4'b1100`` for target 7 (``eco/rtl.patch``). Nothing else of the
 interface document changes, and the tuner does not change.
