@@ -301,10 +301,10 @@ touching, so you configure the block in this order after each reset:
 #. Enable each channel through its tuner's enable register.
 
 The register map and the packet format are in the interface document. Words of
-one packet apply in order, and ``cfg_ready`` stays low while a tuner data word
-waits (interface document, section "Configuration packets"), so you can send
-packets back to back. Tap
-words take longer than register words, because they wait for free SRAM cycles.
+one packet apply in order, and the link stalls at a tuner data word that cannot
+be offered yet (interface document, section "Configuration packets"), so you
+can send packets back to back. Tap words take longer than register words,
+because they wait for free SRAM cycles.
 
 The data path runs from reset, and an enable takes effect at the next output
 boundary of that channel. The power estimator holds its average at zero while
